@@ -17,11 +17,13 @@ LIMITS = {'idle': 0.15, 'quarter': 0.45}
 CORNERS = ('SS', 'TT')
 MIN_ANNOTATED = 0.90
 SCOPE = 'power_dump_top/bench/dut'
+MACRO = 'fakeregfile_64x64'
+MACRO_COUNT = 8
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument('--netlist', default='build/cuesta_iq/final.v')
-parser.add_argument('--spef', default='build/cuesta_iq/final.spef')
-parser.add_argument('--odb', default='', help='placed database of the netlist, for a wire estimate without a SPEF')
+parser.add_argument('--spef', default='', help='extracted parasitics of the netlist')
+parser.add_argument('--odb', default='', help='placed database of the netlist, for a wire estimate instead of a SPEF')
 parser.add_argument('--cells', default='build/sims/cells.v')
 parser.add_argument('--lib', default='build/cuesta_iq/lib')
 parser.add_argument('--build', default='build/sims/power')
@@ -49,18 +51,24 @@ sources = packages + bench['files'] + ['scripts/power_dump_top.sv', args.netlist
 libs = [f'{args.lib}/asap7sc7p5t_{group}_{vt}_{corner}.lib' for corner in CORNERS for vt in ('LVT', 'RVT', 'SLVT')
         for group in ('AO', 'INVBUF', 'OA', 'SIMPLE', 'SEQ')]
 libs += [f'{args.lib}/fakeregfile_64x64_{corner}.lib' for corner in CORNERS]
-missing = [path for path in sources + libs if not pathlib.Path(path).is_file()]
+
+# A named SPEF or database that is missing stops the run rather than fall
+# back to a rougher wire model.
+spef = args.spef
+odb = args.odb
+if spef and odb:
+    stop('--spef and --odb both given, the run takes one source of parasitics')
+missing = [path for path in sources + libs + [spef, odb] if path and not pathlib.Path(path).is_file()]
 if missing:
     stop('missing ' + ', '.join(missing[:6]) + (' ...' if len(missing) > 6 else ''))
-spef = args.spef if args.spef and pathlib.Path(args.spef).is_file() else ''
-odb = args.odb if not spef and args.odb and pathlib.Path(args.odb).is_file() else ''
-if spef:
-    parasitics = f'extracted, {spef}'
-elif odb:
-    parasitics = f'estimated from the placement in {odb}'
-else:
-    parasitics = 'none (pin loads only)'
 build.mkdir(parents=True, exist_ok=True)
+
+# Payload macros
+# Their power is taken out by instance in the STA script, so its count must
+# match the netlist's, or macro power would pass as standard-cell power.
+netlist_macros = len(re.findall(rf'^\s*{MACRO}\s+\S', pathlib.Path(args.netlist).read_text(), re.M))
+if netlist_macros != MACRO_COUNT:
+    stop(f'{args.netlist} has {netlist_macros} {MACRO} instances, not {MACRO_COUNT}')
 
 # Simulator
 # Tracing needs --trace-underscore because most cells of a Yosys netlist have
@@ -156,18 +164,38 @@ def analyse(job):
     text = log_path.read_text()
     cells = re.search(r'^POWER standard_cells internal (\S+) switching (\S+) leakage (\S+) total (\S+)$', text, re.M)
     counts = re.search(r'^Annotated \d+ pin activities\.\n((?:\w+\s+\d+\n)+)', text, re.M)
+    macros = re.search(r'^POWER macros (\d+)$', text, re.M)
     errors = re.findall(r'^(?:Error|\[ERROR).*$', text, re.M)
-    clock_warnings = re.findall(r'^Warning 145[023]: .*$', text, re.M)
-    if result.returncode != 0 or errors or not cells or not counts:
+    clock_warnings = re.findall(r'^(?:Warning 145[023]:|\[WARNING STA-145[023]\]) .*$', text, re.M)
+    if result.returncode != 0 or errors or not cells or not counts or not macros:
         reason = errors[0] if errors else f'no power figures, see {log_path}'
         return {'error': f'{run} {corner}: {reason}'}
     if clock_warnings:
         return {'error': f'{run} {corner}: {clock_warnings[0]}'}
+    if int(macros.group(1)) != netlist_macros:
+        return {'error': f'{run} {corner}: STA took out {macros.group(1)} {MACRO} instances, '
+                         f'the netlist has {netlist_macros}'}
+
+    # Name mismatches between SPEF and netlist are only warnings in STA.
+    floating = 0
+    if spef:
+        spef_warnings = re.findall(rf'^(?:Warning \d+:|\[WARNING STA-\d+\]) {re.escape(spef)} line .*$', text, re.M)
+        coverage = re.search(r'^POWER spef unannotated (\d+) partial (\d+) floating (\d+)$', text, re.M)
+        found = re.search(r'^Found (\d+) unannotated drivers\.\n(?: .*\n)*Found (\d+) partially unannotated', text, re.M)
+        if not coverage or not found:
+            return {'error': f'{run} {corner}: no SPEF coverage, see {log_path}'}
+        unannotated, partial, floating = (int(value) for value in coverage.groups())
+        if (unannotated + floating, partial) != tuple(int(value) for value in found.groups()):
+            return {'error': f'{run} {corner}: SPEF coverage counts differ from the STA report, see {log_path}'}
+        if spef_warnings or unannotated or partial:
+            first = f', first: {spef_warnings[0]}' if spef_warnings else ''
+            return {'error': f'{run} {corner}: {spef} does not fit {args.netlist}, {len(spef_warnings)} warnings, '
+                             f'{unannotated} drivers unannotated and {partial} partly annotated{first}'}
     origins = {name: int(count) for name, count in re.findall(r'^(\w+)\s+(\d+)$', counts.group(1), re.M)}
     annotated = origins.get('vcd', 0) / max(1, sum(origins.values()))
     figures = [float(value) * 1e3 for value in cells.groups()]
     return {'internal': figures[0], 'switching': figures[1], 'leakage': figures[2], 'total': figures[3],
-            'annotated': annotated, 'pins': sum(origins.values())}
+            'annotated': annotated, 'pins': sum(origins.values()), 'floating': floating}
 
 
 jobs = [(run, corner) for corner in CORNERS for run in RUNS]
@@ -180,6 +208,15 @@ for job, result in results.items():
         problems.append(f'{job[0]} {job[1]}: activity on {100 * result["annotated"]:.1f}% of {result["pins"]} pins')
 
 # Table
+if spef:
+    floating = max((result.get('floating', 0) for result in results.values()), default=0)
+    parasitics = f'extracted, {spef}'
+    if floating:
+        parasitics += f' ({floating} drivers without loads have none)'
+elif odb:
+    parasitics = f'estimated from the placement in {odb}'
+else:
+    parasitics = 'none (pin loads only)'
 lines = [
     'Standard-cell power of cuesta_iq by load (written by scripts/power_ratios.py)',
     '',

@@ -16,8 +16,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeregfile_64x64_${corner}.lib
 
 # Design and parasitics
-# Without a SPEF, a placed database gives the kit's wire estimate, and the
-# netlist alone gives pin loads only.
+# A placed database gives the kit's wire estimate in place of a SPEF, and
+# the netlist alone gives pin loads only.
 if {$::env(POWER_ODB) ne ""} {
   read_db $::env(POWER_ODB)
   read_sdc flow/sdc/func.sdc
@@ -31,6 +31,48 @@ if {$::env(POWER_ODB) ne ""} {
   if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     puts "POWER parasitics from $::env(POWER_SPEF)"
+
+    # SPEF coverage
+    # A driver whose net reaches nothing else has no wire to extract, so it
+    # is counted apart. A name that cannot be found counts as unannotated.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    puts -nonewline $annotation
+    set unannotated 0
+    set partial 0
+    set floating 0
+    set section ""
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> section]} {
+        continue
+      }
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+      }
+      if {$section eq "partially unannotated"} {
+        incr partial
+        continue
+      }
+      if {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        incr unannotated
+        continue
+      }
+      set ends 0
+      if {$net ne ""} {
+        set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+      }
+      if {$ends > 1} {
+        incr unannotated
+      } else {
+        incr floating
+      }
+    }
+    puts "POWER spef unannotated $unannotated partial $partial floating $floating"
   } else {
     puts "POWER parasitics none, pin loads only"
   }

@@ -5,9 +5,19 @@ SIMS_BUILD ?= build/sims
 SIMS_LIB ?= build/cuesta_iq/lib
 NETLIST ?= build/cuesta_iq/final.v
 CHAINS ?= build/cuesta_iq/chains.txt
-SPEF ?= build/cuesta_iq/final.spef
-ODB ?= build/cuesta_iq/final.odb
 SIMS_THREADS ?= 4
+
+# Parasitics for the power ratios
+# Only the final netlist takes the final SPEF by default. Any other netlist
+# runs on pin loads unless SPEF, or ODB for a placement estimate, names
+# parasitics of its own.
+ifeq ($(abspath $(NETLIST)),$(abspath build/cuesta_iq/final.v))
+ifeq ($(ODB),)
+SPEF ?= build/cuesta_iq/final.spef
+endif
+endif
+SPEF ?=
+ODB ?=
 
 .PHONY: scan-shift four-state power-ratios
 
