@@ -4,10 +4,47 @@ source flow/setup.tcl
 source flow/pins.tcl
 read_sdc flow/sdc/func.sdc
 
+# Synthesis buffers
+# ABC buffers for delay without knowing where the loads will lie, and these
+# trees doubled the global router's overflow around the keep-out. They are
+# taken out here, and the placement stage buffers by location. The scan
+# enable buffer stays, since repair leaves the held port alone, and so do the
+# buffers between the tie and each scan_out, which stitching reconnects.
+set kept [concat [get_cells scan_enable_buffer] [get_cells -of_objects [get_nets scan_out*]]]
+set_dont_touch $kept
+remove_buffers
+unset_dont_touch $kept
+
 # Density
-# Cells fill about half the free core, so a target of 60% leaves the placer
-# room to spread the entry array around the keep-out.
-set density 0.60
+# After the synthesis buffers are gone, cells fill about half the free core.
+# A target of 55% spreads the entry array nearly evenly, which took a fifth
+# off the global router's overflow for 15 ps of the loop.
+set density 0.55
+
+# Keep-out halo
+# Wires across the keep-out detour round it on M2 to M6, so the cells in a
+# 10 um ring around it are held to 40% during global placement to leave
+# those tracks free. The ring is lifted again before legalization, which
+# only checks hard blockages against the taps.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M2"} {
+    set keepout [$obstruction getBBox]
+  }
+}
+set halo [ord::microns_to_dbu 10.0]
+set xl [expr {[$keepout xMin] - $halo}]
+set yl [expr {[$keepout yMin] - $halo}]
+set xh [expr {[$keepout xMax] + $halo}]
+set yh [expr {[$keepout yMax] + $halo}]
+set ring {}
+foreach box [list \
+    [list $xl $yl $xh [$keepout yMin]] \
+    [list $xl [$keepout yMax] $xh $yh] \
+    [list $xl [$keepout yMin] [$keepout xMin] [$keepout yMax]] \
+    [list [$keepout xMax] [$keepout yMin] $xh [$keepout yMax]]] {
+  lappend ring [create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density 40]
+}
 
 # Pins beside the cells they serve
 # A first placement without pins, stopped after its initial quadratic pass,
@@ -29,4 +66,7 @@ if {$::env(TIMING_DRIVEN)} {
   global_placement -density $density
 }
 
+foreach blockage $ring {
+  odb::dbBlockage_destroy $blockage
+}
 write_db $::env(GLOBAL_ODB)
