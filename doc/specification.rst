@@ -285,6 +285,13 @@ less the tied mask), the port's issue register (some 170 flops) and the hold
 buffers that the macro inputs need (the pins want about 50 ps of hold at every
 corner). Gaps under 14 um beside a macro get no tap and are blocked.
 
+Only M7 crosses the keep-out, and M7 runs north and south, so every
+horizontal wire that meets the keep-out's rows has to go round it. Global
+placement therefore holds the cells in a 10 um ring around the keep-out to
+40% and spreads the rest at a 55% target, which leaves tracks for that
+detour. In run 010 the two together took a third off the global router's
+overflow for about 55 ps of the loop.
+
 Signals route on M1 to M7; M8 and M9 carry power alone. The grid has
 followpin rails on M1 and M2, straps on M5 and M6 (broken at the keep-out,
 ringed around it, and crossing the macros' M4 supply pins), thin straps on M7

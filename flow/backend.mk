@@ -7,11 +7,12 @@ BACKEND_CORNERS := SS FF
 BACKEND_SDC := flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc flow/sdc/interfaces.sdc
 VIEW_CORNERS := SS TT FF
 
-.PHONY: stitch cts route final views backend-clean
+.PHONY: stitch cts route eco final views backend-clean
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(DESIGN)_$(corner).lib) $(FLOW_BUILD)/sdc/.copied
@@ -30,13 +31,21 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETU
 
 # Detailed routing repeats exactly only at a fixed thread count, so it runs
 # at its own, whatever THREADS the other stages take.
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
+# Last detailed-routing iteration (the router's own default is 64)
+ROUTE_ITERATIONS ?= 10
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP)
-	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail \
+	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/routed.odb flow/finish.tcl $(FLOW_SETUP)
+# Post-route ECO, on the routing threads for the same reason
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SETUP)
+	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/eco.txt
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_SETUP)
 	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/finish.tcl > $(FLOW_LOGS)/finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/finish.log; exit 1)
 
 # GDS
@@ -72,5 +81,5 @@ $(FLOW_BUILD)/sdc/.copied: $(BACKEND_SDC)
 
 backend-clean:
 	rm -rf $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt $(FLOW_BUILD)/cts.odb \
-	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/final.* \
+	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
 	  $(FLOW_BUILD)/$(DESIGN)*.lib $(FLOW_BUILD)/$(DESIGN).lef $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/sdc

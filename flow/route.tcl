@@ -9,16 +9,24 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # Global route
-# Signals stay on M2 to M7 and clocks on M4 to M7 (setup.tcl). The router
-# finds the clock nets from the constraints' clocks, so those come first.
-# The kit's 25% capacity reduction on every layer leaves room for the
-# detailed router. Each congestion iteration takes over a minute here, so
-# after ten the routes are kept with whatever overflow is left, and the
-# congested cells are counted from the router's report.
+# The router finds the clock nets from the constraints' clocks, so those
+# come first. Overflow iterations take about three minutes each at this size
+# and cut the overflow by a third in twenty, so after ten the routes are kept
+# with whatever overflow is left.
 if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc flow/sdc/func.sdc
   set_propagated_clock [all_clocks]
+
+  # Clock spacing rules
+  # The router drops the tree's double-spacing rule from a congested clock
+  # net (GRT-0273) and runs its iterations again, about a dozen nets a round
+  # of ten minutes, for 329 nets here. The rules are dropped up front.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   set_global_routing_layer_adjustment M2-M7 0.25
   pin_access
   file delete $reports/congestion.rpt
@@ -55,8 +63,11 @@ if {$step eq "global"} {
 
 # Detailed route
 # The result repeats exactly only at a fixed thread count, which the make
-# rule pins.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# rule pins. The last iteration is a setting (ROUTE_ITERATIONS), so that a
+# congested design can end with its violations listed rather than run on
+# for hours: each iteration takes 30 to 40 minutes at 12 threads while the
+# global routes still overflow.
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 
 # Fill
@@ -86,7 +97,7 @@ puts $report ""
 puts $report "global route           see global_route.txt"
 puts $report "threads                $::env(THREADS)"
 puts $report "detailed route DRC     $violations violations"
-puts $report [format "signal wire length     %.0f um" [ord::dbu_to_microns $wire]]
+puts $report [format "wire length            %.0f um (signals and clocks)" [ord::dbu_to_microns $wire]]
 close $report
 
 write_db $build/routed.odb
