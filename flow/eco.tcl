@@ -37,7 +37,6 @@ foreach inst [$block getInsts] {
 # Repair
 # Hold is repaired at FF with the routes' own parasitics. New buffers and
 # resized cells are legalized with the rest held in place.
-remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
@@ -80,10 +79,7 @@ global_route -end_incremental
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement
-global_connect
 if {![design_is_routed]} {
   error "some nets are left unrouted after the ECO"
 }

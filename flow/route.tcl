@@ -65,20 +65,15 @@ if {$step eq "global"} {
 # The result repeats exactly only at a fixed thread count, which the make
 # rule pins. The last iteration is a setting (ROUTE_ITERATIONS), so that a
 # congested design can end with its violations listed rather than run on
-# for hours: each iteration takes 30 to 40 minutes at 12 threads while the
+# for hours: the first pass alone takes 45 minutes at 14 threads while the
 # global routes still overflow.
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
-
-# Fill
-# Plain fillers only: decap placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement
-global_connect
-
 if {![design_is_routed]} {
-  error "some nets are left unrouted"
+  write_db $build/routed_open.odb
+  error "some nets are left unrouted, see routed_open.odb"
 }
+write_db $build/routed.odb
 
 # Report
 set wire 0
@@ -99,5 +94,3 @@ puts $report "threads                $::env(THREADS)"
 puts $report "detailed route DRC     $violations violations"
 puts $report [format "wire length            %.0f um (signals and clocks)" [ord::dbu_to_microns $wire]]
 close $report
-
-write_db $build/routed.odb
