@@ -76,21 +76,11 @@ if {![design_is_routed]} {
 write_db $build/routed.odb
 
 # Report
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set shape [$net getWire]
-  if {$shape ne "NULL"} {
-    incr wire [$shape getLength]
-  }
-}
+# The router's log gives the wire length and vias by layer.
 set report [open $reports/route.txt w]
 puts $report "Routing of cuesta_iq, written by flow/route.tcl"
 puts $report ""
 puts $report "global route           see global_route.txt"
 puts $report "threads                $::env(THREADS)"
 puts $report "detailed route DRC     $violations violations"
-puts $report [format "wire length            %.0f um (signals and clocks)" [ord::dbu_to_microns $wire]]
 close $report
