@@ -278,15 +278,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        lappend high [$net getName]
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > 7} {
+      lappend high [$net getName]
+      break
     }
   }
 }
@@ -313,8 +314,28 @@ verdict scan-flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan fl
 
 # Scan chains
 # Each chain runs from scan_in[i] through SI and QN (inverting) of each flop,
-# and through any buffer or lockup latch between them, to scan_out[i]. Chains
-# must be within 10 flops of each other and hold every scan flop.
+# and through any buffer, hold cell, lockup latch or scan-enable gate between
+# them, to scan_out[i]. A net that also feeds logic is followed to its SI pin
+# first. Chains must be within 10 flops of each other and hold every scan
+# flop.
+proc chain_step {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [expr {$pin eq "SI" ? 0 : -1}]
+  }
+  if {[string match scan_lockup_* [$inst getName]]} {
+    return [expr {$pin eq "D" ? 1 : -1}]
+  }
+  if {[regexp {^scan_(in|out)_gate_} [$inst getName]]} {
+    return 2
+  }
+  if {[llength [lsearch -all -inline [lmap term [$inst getITerms] {$term isInputSignal}] 1]] == 1} {
+    return 3
+  }
+  return -1
+}
+
 proc chain_length {block chain limit} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -322,31 +343,29 @@ proc chain_length {block chain limit} {
     if {[[$block findBTerm "scan_out\[$chain\]"] getNet] eq $net} {
       return $length
     }
-    set next "NULL"
+    set best ""
+    set best_rank 4
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {$pin ne "SI"} {
-          continue
-        }
-        incr length
-      } elseif {[string match scan_lockup_* [$inst getName]]} {
-        if {$pin ne "D"} {
-          continue
-        }
-      } elseif {[llength [lsearch -all -inline [lmap term [$inst getITerms] {$term isInputSignal}] 1]] != 1} {
-        continue
+      set rank [chain_step $iterm]
+      if {$rank >= 0 && $rank < $best_rank} {
+        set best $iterm
+        set best_rank $rank
       }
-      foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-          set next [$term getNet]
-        }
+    }
+    if {$best eq ""} {
+      return -1
+    }
+    if {$best_rank == 0} {
+      incr length
+    }
+    set next "NULL"
+    foreach term [[$best getInst] getITerms] {
+      if {[$term isOutputSignal]} {
+        set next [$term getNet]
       }
-      break
     }
     set net $next
   }
