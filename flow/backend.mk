@@ -50,12 +50,15 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/routed.odb flow
 	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/finish.tcl > $(FLOW_LOGS)/finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/finish.log; exit 1)
 
 # GDS
-# KLayout finds the technology LEF by a path relative to the DEF, so the
-# run-time copy of the kit's layer file sits beside the DEF and names the
-# LEF by its full path. The payload macro has no layout and stays an empty
-# cell for LVS to treat as a black box.
+# KLayout finds the LEFs by paths relative to the DEF, so the run-time copy
+# of the kit's layer file sits beside the DEF and names every LEF by its full
+# path. The cells' LEFs must be there too: without their sizes, KLayout puts
+# each flipped cell a row low. The payload macro has no layout and stays an
+# empty cell for LVS to treat as a black box.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FLOW_BUILD)/klayout.lyt
 	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeregfile_64x64' $(KLAYOUT) -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=final.def \
