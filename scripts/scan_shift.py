@@ -10,6 +10,7 @@ from icarus import compile_and_run
 CLOCKS = ('clk', 'ring_clk')
 HELD_HIGH = ('rst_n', 'ring_rst_n', 'scan_en', 'test_mode')
 BUFFERS = ('BUF', 'HB', 'CKBUF')
+SCAN_GATES = ('scan_in_gate_', 'scan_out_gate_')
 INVERTERS = ('INV', 'CKINV')
 LATCHES = ('DLL', 'DHL')
 SCAN_FLOPS = ('SDF',)
@@ -92,6 +93,14 @@ class Netlist:
                 net = self.pins[instance]['A']
             elif through_gates and cell.startswith('ICG') and 'CLK' in self.pins[instance]:
                 net = self.pins[instance]['CLK']
+            elif instance.startswith(SCAN_GATES):
+                # The port gates pass data while scan_en is high: follow the
+                # input that does not come from scan_en.
+                inputs = [other for name, other in self.pins[instance].items() if name != pin]
+                data = [other for other in inputs if self.trace(other)[:2] != ('port', 'scan_en')]
+                if len(inputs) != 2 or len(data) != 1:
+                    return ('cell', instance, pin, inversions)
+                net = data[0]
             else:
                 return ('cell', instance, pin, inversions)
 
