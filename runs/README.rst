@@ -102,9 +102,31 @@ them.
      - 87,784
      - 11,466
 
+   * - 010
+     - ccbf1a2 (trials)
+     - global route of placement trials, no tree
+     - -505 to -598 (placement)
+     - n/a
+     - n/a
+     - 65,566 to 102,753 (run 007: 211,341)
+     - n/a
+     - 86,559 to 86,988
+     - n/a
+
+   * - 011
+     - ccbf1a2, flow 6b8286b
+     - GDS and a whole sign-off run; detailed routing first pass only
+     - -676 (tree), -579 (placement), -1,232 (extracted)
+     - -1,008 (tree)
+     - +5.0 at FF (tree), -99.5 at FF (extracted)
+     - 18,743 (ten iterations)
+     - 204,869 (router)
+     - 91,902 final
+     - 11,906 placed
+
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
 ``005_place_40d.rst``, ``006_place_40e.rst``, ``007_route_40f.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
-``009_place_route_trial.rst``.
+``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``.
 Pictures are in ``images/``.

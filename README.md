@@ -5,45 +5,53 @@ up to two micro-ops a cycle from rename over a credit link, wakes their
 sources from six result-tag broadcasts (four issue ports and two load
 returns), and issues up to four a cycle on two FMA ports, a permute port and
 an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
-850 MHz (1.176 ns), with 40 entries, about 86,000 placed standard cells and eight
-64 x 64 payload macros.
+850 MHz (1.176 ns), with 40 entries, about 92,000 standard cells after
+routing and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_40f_small.png)
+![placed layout](runs/images/place_40g_small.png)
 
-**Status: not signed off.** The design is placed, scan-stitched and has its
-clock trees, but it is not routed: global routing of run 007 overflows in
-the middle of the die, so there is no GDS yet and no whole sign-off run.
-Setup timing of the wakeup loop misses by about half a period. Figures below
-are from run 007 (commit ccbf1a2 for the RTL and placement) unless the row
-says otherwise.
+**Status: not signed off.** Run 011 took the design through detailed routing
+to a GDS and one whole sign-off run, so every check now has a figure. The
+routing is not clean. Global routing still overflows around the keep-out and
+in the middle of the array, and detailed routing ran only its first pass, so
+204,869 violations remain, which signoff's DRC and LVS see as spacing
+errors and 2,581 shorts. Setup timing of the wakeup loop misses by about
+half a period. Figures below are from run 011 (RTL of ccbf1a2, flow of
+commit 6b8286b and later) unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0 | -578.5 ps after the clock tree, -524.6 ps at placement (estimated wires, no routing) | 007 |
-| hold at FF | WNS >= 0 | +5.0 ps after the clock tree (estimated wires) | 007 |
+| core clock, setup at SS with 5% OCV | WNS >= 0 | -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints), -676.2 ps after the clock tree with estimated wires | 011 |
+| hold at FF | WNS >= 0 | -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops), +5.0 ps after the clock tree with estimated wires | 011 |
 | full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL, signoff bench |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run | bench `chains` |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
-| SLVT share of instances | 25% at most | 9.1% at placement | 007 |
-| flops behind clock gates | 92% at least | 97.55% (6,822 of 6,993) on the synthesized netlist | 007, `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -33.1 to +32.8 ps at SS after the tree | 007, `reports/cts.txt` |
-| utilization at the floorplan | 46% | 46.00% | 007 |
-| die aspect | 1.6:1 | 209.5 x 131.0 um | 007 |
-| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place | 007, floorplan check |
-| instances | about 50,000 planned, 100,000 ceiling | 79,368 synthesized, 86,372 placed | 007 |
-| scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch | 007 |
-| idle and quarter-rate power | 15% and 45% of full load | 12.8% and 50.0% at SS (45.0% at TT), synthesized netlist of ccbf1a2 with pin loads only | 008 |
-| no unknown control output after reset | four-state simulation | passes on the synthesized netlist of 83ffb5e | `scripts/four_state.py` |
-| static IR drop | 2.4% at full load | not measured (not routed) | open |
-| routing, DRC, LVS, antennas | clean | not routed: global route overflow 238,166 | 007 |
+| SLVT share of instances | 25% at most | 8.8% in the final database | 011, `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 97.55% (6,822 of 6,993) in the final netlist | 011, `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -42.9 to +35.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (`reports/cts.txt`) | 011 |
+| utilization at the floorplan | 46% | 46.00% | 011 |
+| die aspect | 1.6:1 | 209.5 x 131.0 um | 011 |
+| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 | 011, floorplan check |
+| instances | about 50,000 planned, 100,000 ceiling | 79,368 synthesized, 87,018 placed, 91,902 in the final database | 011 |
+| scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
+| idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics | 011, `scripts/power_ratios.py` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
+| static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
+| routing, DRC, LVS | clean | 204,869 routing violations after the first pass; DRC spacing errors; 2,581 shorts | 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, signoff's lock, design,
-bench, coverage (100% of lines and branches) and mutant checks, the
-constraints of the three modes held to the limits by signoff's early run,
-the floorplan, scan stitching and clock tree. What is open is listed in
-`signoff/pending`, each row with its figure and cause.
+bench, coverage (100% of lines and branches) and mutant checks, and, on
+run 011's final netlist and database, gate-level simulation, equivalence
+with the synthesized netlist and the RTL, structure, crossings, placement
+and the grid. The floorplan, scan stitching and the clock tree are in
+place, and the own checks for scan shift, four-state reset, clock gating,
+SLVT share and the floorplan pass on the final netlist. What is open is
+listed in `signoff/pending`, each row with its figure and cause. The next
+step is routability: the array's buses need about a third more horizontal
+tracks around the keep-out than the floorplan gives them (runs 007, 010
+and 011).
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
@@ -70,7 +78,7 @@ through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
 and the share of flops behind clock gates. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 14 minutes.
+took 19 minutes.
 
 ## Building
 
@@ -79,7 +87,8 @@ took 14 minutes.
 | `make synth` | `build/cuesta_iq/synth.v` |
 | `make floorplan`, `grid`, `scan` | floorplan, power grid and scan flops, each a saved database |
 | `make place` | `build/cuesta_iq/placed.odb`, timing and summary reports, a picture |
-| `make stitch`, `cts`, `route` | scan chains and their list, clock trees with hold repair, global and detailed routing |
+| `make stitch`, `cts`, `route` | scan chains and their list, clock trees with hold repair, global and detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 10 by default) |
+| `make eco` | hold, slew and capacitance repair on the extracted routes, rerouting what it touched (`eco.odb`, not yet fed into `final`) |
 | `make final views` | `final.odb`, `final.gds` and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
 | `make signoff` | the release: every result from a clean checkout, the whole sign-off, then the own checks |
 | `make scan-shift`, `four-state`, `power-ratios` | the own netlist simulations (`NETLIST=` another netlist) |
@@ -97,7 +106,7 @@ took 14 minutes.
 | `model/` | reference model and the payload macro's simulation model |
 | `tb/` | the top-level testbench |
 | `murphi/` | protocol models |
-| `flow/` | synthesis, floorplan, grid, scan, placement scripts and the SDC of each mode |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO and hand-off scripts, and the SDC of each mode |
 | `scripts/` | the project's own checks |
 | `signoff/` | signoff configuration, locked limits, pending list |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
