@@ -104,7 +104,11 @@ Whole sign-off run
 ``signoff run signoff/cuesta_iq.toml --record`` on the final database,
 GDS and synthesized netlist of this run (report in
 ``build/signoff/cuesta_iq/report.json``; excerpts in
-``runs/011_signoff.txt``). Gate-level simulation of the bench on both
+``runs/011_signoff.txt``). Every check reported within 48 minutes except
+the routing check, which reruns each slow tile in smaller pieces and was
+still in the congested middle of the die after an hour, and the goals and
+record checks behind it. The run was stopped there, so it has no verdict
+line and ``runs/signoff.csv`` was not written. Gate-level simulation of the bench on both
 netlists, equivalence of the final netlist with the synthesized one and
 with the RTL, structure, crossings, placement and the grid all pass. The
 checks that fail follow from the routing:

@@ -11,7 +11,9 @@ routing and eight 64 x 64 payload macros.
 ![placed layout](runs/images/place_40g_small.png)
 
 **Status: not signed off.** Run 011 took the design through detailed routing
-to a GDS and one whole sign-off run, so every check now has a figure. The
+to a GDS and a whole sign-off run. Every check reported except routing,
+goals and the record, whose routing check was still splitting the congested
+tiles when the round ended (see runs/011). The
 routing is not clean. Global routing still overflows around the keep-out and
 in the middle of the array, and detailed routing ran only its first pass, so
 204,869 violations remain, which signoff's DRC and LVS see as spacing
