@@ -1,9 +1,12 @@
 Run 011: first routed database, GDS and whole sign-off run
 ==========================================================
 
-Commit ccbf1a2 for the RTL and the flow of e0e11ad, ``make route
-ROUTE_ITERATIONS=0`` then ``make final views`` in ``build/cuesta_iq``, eight
-threads up to the clock tree and 14 for detailed routing. Picture:
+Commit ccbf1a2 for the RTL. The stages ran as the flow changed under them:
+placement, stitching and the clock tree with b55cdfd, global routing with
+fd2b60a, detailed routing (``make route ROUTE_ITERATIONS=0``) with e0e11ad,
+the final database and views with 3eb20db, and the GDS that signoff read
+with 6e2de86, all in ``build/cuesta_iq`` at eight threads up to the clock
+tree and 14 for detailed routing. The own checks are those of ef90f8a. Picture:
 ``runs/images/place_40g.png``.
 
 Placement

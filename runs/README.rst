@@ -114,7 +114,7 @@ them.
      - n/a
 
    * - 011
-     - ccbf1a2, flow 6b8286b
+     - ccbf1a2, flow b55cdfd to 6e2de86
      - GDS and a whole sign-off run; detailed routing first pass only
      - -676 (tree), -579 (placement), -1,232 (extracted)
      - -1,008 (tree)

@@ -19,7 +19,8 @@ in the middle of the array, and detailed routing ran only its first pass, so
 204,869 violations remain, which signoff's DRC and LVS see as spacing
 errors and 2,581 shorts. Setup timing of the wakeup loop misses by about
 half a period. Figures below are from run 011 (RTL of ccbf1a2, flow of
-commit 6b8286b and later) unless the row says otherwise.
+b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a) unless the row
+says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,7 +31,7 @@ commit 6b8286b and later) unless the row says otherwise.
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
 | SLVT share of instances | 25% at most | 8.8% in the final database | 011, `scripts/cell_mix.tcl` |
 | flops behind clock gates | 92% at least | 97.55% (6,822 of 6,993) in the final netlist | 011, `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -42.9 to +35.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (`reports/cts.txt`) | 011 |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -42.9 to +35.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (`reports/cts.txt`); signoff clocks passes the window with extracted wires and fails clock slew (189 pins) | 011 |
 | utilization at the floorplan | 46% | 46.00% | 011 |
 | die aspect | 1.6:1 | 209.5 x 131.0 um | 011 |
 | keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 | 011, floorplan check |
@@ -80,7 +81,7 @@ through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
 and the share of flops behind clock gates. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 19 minutes.
+took 17 minutes.
 
 ## Building
 
