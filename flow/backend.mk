@@ -33,7 +33,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETU
 # at its own, whatever THREADS the other stages take.
 ROUTE_THREADS := 14
 # Last detailed-routing iteration (the router's own default is 64)
-ROUTE_ITERATIONS ?= 20
+ROUTE_ITERATIONS ?= 10
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP)
 	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)

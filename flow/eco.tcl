@@ -38,8 +38,7 @@ foreach inst [$block getInsts] {
 # Hold is repaired at FF with the routes' own parasitics. New buffers and
 # resized cells are legalized with the rest held in place.
 # The global router plans on the layer adjustments of flow/route.tcl.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2

@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 
 # Global route
 # The router finds the clock nets from the constraints' clocks, so those
-# come first. On the placement of run 012, twenty overflow iterations took
-# the overflow from 25,533 to 172 in 34 minutes at four threads (run 012
-# trials); the routes are kept with whatever overflow is left after them.
+# come first. Overflow iterations take two to four minutes each at this
+# size, and ten more gained little in run 012 (16,308 left after twenty,
+# nearly all in one column, against 18,743 after ten in run 011), so after
+# ten the routes are kept with whatever overflow is left.
 if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc flow/sdc/func.sdc
@@ -28,16 +29,15 @@ if {$step eq "global"} {
     }
   }
   # Layer adjustment
-  # M2 and M3 carry the cells' pin access and keep a quarter of their tracks
-  # in reserve. Above them only wires and vias compete, so the router may
-  # plan on 90% of M4 to M7. With 0.25 everywhere, one pass over run 011's
-  # placement overflowed 62,267 times; with this split, 29,147 (run 012
-  # trials).
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-M7 0.10
+  # A quarter of every layer is kept in reserve. Planning on 90% of M4 to M7
+  # halved the global router's overflow (run 012), but the detailed router
+  # could not place what it planned: its first pass left 273,152 violations,
+  # against 204,869 in run 011, which planned on 75% (with a narrower ring
+  # round the keep-out).
+  set_global_routing_layer_adjustment M2-M7 0.25
   pin_access
   file delete $reports/congestion.rpt
-  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
   write_db $build/global_route.odb
   set congested 0
   if {[file exists $reports/congestion.rpt]} {
