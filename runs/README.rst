@@ -124,9 +124,21 @@ them.
      - 91,902 final
      - 11,906 placed
 
+   * - 012
+     - ccbf1a2, flow a47984f to 17310a1 (trials on run 011's databases)
+     - detailed routing's first pass, then stopped
+     - -594 (placement), -703 (tree), -1,240 (global route)
+     - -989 (tree)
+     - +5.0 at FF (tree), -298.3 at FF (global route)
+     - 25,533 (trial h1); 16,308 after twenty iterations with the tree
+     - 273,152 (router, first pass)
+     - 87,095 placed
+     - 11,923 placed
+
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
 ``005_place_40d.rst``, ``006_place_40e.rst``, ``007_route_40f.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
-``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``.
+``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
+``012_route_40h.rst``.
 Pictures are in ``images/``.
