@@ -18,7 +18,10 @@ routing is not clean. Global routing still overflows around the keep-out and
 in the middle of the array, and detailed routing ran only its first pass, so
 204,869 violations remain, which signoff's DRC and LVS see as spacing
 errors and 2,581 shorts. Setup timing of the wakeup loop misses by about
-half a period. Figures below are from run 011 (RTL of ccbf1a2, flow of
+half a period. Run 012 widened the ring kept sparse round the keep-out and
+let the global router plan on 90% of M4 to M7: its overflow fell on paper,
+but the detailed router's first pass left 273,152 violations, so the
+routing settings went back and run 011 stays the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
 b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a) unless the row
 says otherwise.
 
@@ -52,9 +55,11 @@ and the grid. The floorplan, scan stitching and the clock tree are in
 place, and the own checks for scan shift, four-state reset, clock gating,
 SLVT share and the floorplan pass on the final netlist. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
-step is routability: the array's buses need about a third more horizontal
-tracks around the keep-out than the floorplan gives them (runs 007, 010
-and 011).
+step is routability, and it lies in the netlist rather than the flow: the
+overflow that global routing leaves sits where the die's shortest cut runs
+north and south through the array, crossed by 4,975 nets against about
+5,600 horizontal tracks, with the design at 1.84 times the planned cells
+(runs 007, 010, 011 and 012).
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
