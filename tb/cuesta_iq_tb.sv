@@ -2068,6 +2068,37 @@ module cuesta_iq_tb;
     check_all_credits_home();
   endtask
 
+  // An update while a core reset holds up the transfer that the reset asked for. That transfer still carries
+  // spec_disable at 1 and lands within a few cycles out of reset, while the update needs a whole four-phase
+  // handshake more. A load wake in between is therefore held until final.
+  task automatic update_during_held_transfer();
+    bit [RING_BITS-1:0] old_word;
+    int load_tag;
+    longint wake;
+    drain(2000);
+    ring_write(3'b001);
+    quiet_requests++;
+    rst_request = 1;
+    wait_cycles(40);
+    ring_shift_word({13'd0, 3'b000}, old_word);
+    ring_update_now();
+    rst_request = 0;
+    while (core_in_reset) wait_cycles(1);
+
+    // the model takes the core's field for this one wake
+    load_tag = new_tag(0);
+    wake = cycle + 8;
+    queue_load(load_tag, wake, 0, 0, 0, -1);
+    while (cycle < wake) wait_cycles(1);
+    core_spec_disable = 1;
+    wait_cycles(1);
+    core_spec_disable = 0;
+
+    wait_cycles(CONFIG_SETTLE + 4);
+    quiet_requests--;
+    check_readback(3'b000);
+  endtask
+
   task automatic test_ring();
     // speculation off: load wakes broadcast only once final
     run_traffic(100);
@@ -2091,6 +2122,7 @@ module cuesta_iq_tb;
     drain(2000);
     ring_write(3'b000);
     check_readback(3'b000);
+    update_during_held_transfer();
     wait_cycles(50);
     run_traffic(400);
     drain(2000);

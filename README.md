@@ -53,7 +53,14 @@ run 011's final netlist and database, gate-level simulation, equivalence
 with the synthesized netlist and the RTL, structure, crossings, placement
 and the grid. The floorplan, scan stitching and the clock tree are in
 place, and the own checks for scan shift, four-state reset, clock gating,
-SLVT share and the floorplan pass on the final netlist. What is open is
+SLVT share and the floorplan pass on the final netlist. Four of the 50 mutants that signoff draws survive, within its bars: one
+(15, a stuck bit 1 of the credit count in a compare against 7, which reads
+only bits 3 to 5) is equivalent, and three (18 and 108 hold the root clock
+gate open while the queue is idle, 110 opens the entries' ready-bit gates
+more often) change power but no output. An assertion on the root gate's
+enable caught 18 and 108 in a scratch copy of the bench, but signoff's
+design check keeps the bench from looking inside the design, so they stand
+as listed survivors. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
 step is routability, and it lies in the netlist rather than the flow: the
 overflow that global routing leaves sits where the die's shortest cut runs
