@@ -23,18 +23,18 @@ set density 0.55
 
 # Keep-out halo
 # Wires across the keep-out detour round it on M2 to M6, so the cells in a
-# 16 um ring around it are held to 30% during global placement to leave
+# 10 um ring around it are held to 40% during global placement to leave
 # those tracks free. The ring is lifted again before legalization, which
-# only checks hard blockages against the taps. Against a 10 um ring at 40%
-# this took a quarter off the overflow of one global-route pass, for 16 ps
-# of the loop (run 012 trials).
+# only checks hard blockages against the taps. A 16 um ring at 30% did
+# better in one pass without the clock tree, but worse once the tree was in
+# and ten iterations had run (26,496 in run 012, 18,743 in run 011).
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M2"} {
     set keepout [$obstruction getBBox]
   }
 }
-set halo [ord::microns_to_dbu 16.0]
+set halo [ord::microns_to_dbu 10.0]
 set xl [expr {[$keepout xMin] - $halo}]
 set yl [expr {[$keepout yMin] - $halo}]
 set xh [expr {[$keepout xMax] + $halo}]
@@ -45,7 +45,7 @@ foreach box [list \
     [list $xl [$keepout yMax] $xh $yh] \
     [list $xl [$keepout yMin] [$keepout xMin] [$keepout yMax]] \
     [list [$keepout xMax] [$keepout yMin] $xh [$keepout yMax]]] {
-  lappend ring [create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density 30]
+  lappend ring [create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density 40]
 }
 
 # Pins beside the cells they serve

@@ -172,8 +172,12 @@ Conclusion
 The lower reserve on M4 to M7 let the global router plan routes that the
 detailed router could not place: 273,152 violations after the first pass
 against 204,869 in run 011. Commit b7e70a1 takes the adjustment back to
-0.25 on every layer and the iterations back to ten; the 16 um ring at 30%
-stays, since it lowers the demand where the detours run rather than
-planning more of each layer. Placement settings cannot fix the east-west
+0.25 on every layer and the iterations back to ten. The same global route
+on run 012's clock-tree database, with those settings and the 16 um ring,
+left 26,496 overflow after ten iterations (10,389 congested cells, setup
+WNS -1,315.6 ps and hold -133.5 ps on the global routes), against run
+011's 18,743 with the 10 um ring. The wider ring had won only in the pass
+without a clock tree, so the ring went back to 10 um at 40% as well, and
+the committed flow is run 011's again. Placement settings cannot fix the east-west
 crossing: its demand comes from the number of nets that the netlist draws
 across the die, at 1.84 times the planned 50,000 cells.
