@@ -21,7 +21,7 @@ errors and 2,581 shorts. Setup timing of the wakeup loop misses by about
 half a period. Run 012 widened the ring kept sparse round the keep-out and
 let the global router plan on 90% of M4 to M7: its overflow fell on paper,
 but the detailed router's first pass left 273,152 violations, so the
-routing settings went back and run 011 stays the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
+flow went back to run 011's settings and run 011 stays the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
 b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a) unless the row
 says otherwise.
 
