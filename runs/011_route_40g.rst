@@ -105,19 +105,29 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/cuesta_iq.toml --record`` on the final database,
-GDS and synthesized netlist of this run (report in
-``build/signoff/cuesta_iq/report.json``; excerpts in
-``runs/011_signoff.txt``). Every check reported within 48 minutes except
-the routing check, which reruns each slow tile in smaller pieces and was
-still in the congested middle of the die after an hour, and the goals and
-record checks behind it. The run was stopped there, so it has no verdict
-line and ``runs/signoff.csv`` was not written. Gate-level simulation of the bench on both
-netlists, equivalence of the final netlist with the synthesized one and
-with the RTL, structure, crossings, placement and the grid all pass. The
-checks that fail follow from the routing:
+GDS and synthesized netlist of this run (excerpts in
+``runs/011_signoff.txt``). A first whole run reported every check within 48
+minutes except the routing check, which was still in the congested middle
+of the die after an hour when that round ended. The run was repeated whole
+in the next round (inputs of commit 17310a1, the same database) and ended
+after 79 minutes, the routing check taking 30 of them. It wrote
+``runs/signoff.csv``. Gate-level simulation of the bench on both netlists,
+equivalence of the final netlist with the synthesized one and with the RTL,
+structure, crossings, placement, macros, the grid, power, IR drop, corners,
+parasitics and the constraints all pass. The checks that are open follow
+from the routing and the loop's timing::
 
-   OPEN  lvs   2581 shorts: VDD to VSS to _000000_ to _000002_, ...
-   OPEN  drc   3 of 25 items passed (59 of 294 windows sampled)
+   OPEN  routing  3 of 44 items passed: 40,022 shorts, no open net, nothing above M7
+   OPEN  lvs      2581 shorts: VDD to VSS to _000000_ to _000002_, ...
+   OPEN  drc      3 of 25 items passed (59 of 294 windows sampled)
+   OPEN  slack    setup -1.2319 ns at SS, hold -0.09954 ns at FF
+   OPEN  goals    bench_issues_per_cycle 1.996 (at least 2)
+   FAIL  record   nothing fails under the pending row cuesta_iq:record: remove the row
+   SIGNOFF FAIL cuesta_iq (not signed off): 21 passed; failed: record; open: routing,
+                drc, lvs, slack, clocks, electrical, goals
+
+The one failure is the pending list's own: its row for the missing record
+was stale once the record was written, and has been removed.
 
 Own checks on the final netlist
 -------------------------------
