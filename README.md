@@ -11,24 +11,24 @@ routing and eight 64 x 64 payload macros.
 ![placed layout](runs/images/place_40g_small.png)
 
 **Status: not signed off.** Run 011 took the design through detailed routing
-to a GDS and a whole sign-off run. Every check reported except routing,
-goals and the record, whose routing check was still splitting the congested
-tiles when the round ended (see runs/011). The
-routing is not clean. Global routing still overflows around the keep-out and
-in the middle of the array, and detailed routing ran only its first pass, so
-204,869 violations remain, which signoff's DRC and LVS see as spacing
-errors and 2,581 shorts. Setup timing of the wakeup loop misses by about
-half a period. Run 012 widened the ring kept sparse round the keep-out and
-let the global router plan on 90% of M4 to M7: its overflow fell on paper,
-but the detailed router's first pass left 273,152 violations, so the
-flow went back to run 011's settings and run 011 stays the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
-b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a) unless the row
-says otherwise.
+to a GDS and a whole sign-off run in every mode and corner, recorded in
+`runs/signoff.csv` (verdict and excerpts in `runs/011_signoff.txt`). The
+routing is not clean. Global routing still overflows where the die's
+shortest cut runs through the array, and detailed routing ran only its first
+pass, so signoff's routing check finds 40,022 shorts and its DRC and LVS see
+spacing errors and 2,581 shorts in the GDS. Setup timing of the wakeup loop
+misses by about half a period. Run 012 widened the ring kept sparse round
+the keep-out and let the global router plan on 90% of M4 to M7: its
+overflow fell on paper, but the detailed router's first pass left 273,152
+violations, so the flow went back to run 011's settings and run 011 stays
+the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
+b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a, the whole
+sign-off run of 17310a1) unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | WNS >= 0 | -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints), -676.2 ps after the clock tree with estimated wires | 011 |
-| hold at FF | WNS >= 0 | -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops), +5.0 ps after the clock tree with estimated wires | 011 |
+| hold at FF | WNS >= 0 | -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT), +5.0 ps after the clock tree with estimated wires | 011 |
 | full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
@@ -43,7 +43,7 @@ says otherwise.
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics | 011, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | 204,869 routing violations after the first pass; DRC spacing errors; 2,581 shorts | 011 |
+| routing, DRC, LVS | clean | 204,869 router violations after the first pass; signoff routing 40,022 shorts, no open net, nothing above M7; DRC spacing errors; LVS 2,581 shorts | 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
