@@ -134,8 +134,8 @@ macro band to the north edge, nearly all of it horizontal.
 Cause: the east-west crossing. The die is 1.6 times wider than tall, so a
 north-south line through the array is its shortest cut, and every net with
 pins on both sides must cross it on M2, M4 or M6. Counting nets by their
-pins in the clock-tree database (``cut_nets.tcl`` in the trial folder, not
-part of the flow)::
+pins in the clock-tree database (``scripts/cut_nets.tcl``, an analysis
+outside the flow, with ``ODB=build/cuesta_iq/cts.odb CUT_X=115``)::
 
    cut at x (um)        60     104.8    115     150
    nets across        3,637    3,980   4,975   3,996
