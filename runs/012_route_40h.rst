@@ -61,9 +61,10 @@ overflow iterations (as in run 010), unless the row says otherwise.
      - -615.8
      - 23,649
 
-Two findings decided the run:
+Two findings decided the run, and the routes showed both wrong (see the
+conclusion):
 
-- The stock adjustment of 0.25 on every layer keeps a quarter of M4 to M7
+- The adjustment of 0.25 on every layer keeps a quarter of M4 to M7
   in reserve, where only wires and vias compete. Planning on 90% of those
   layers, with M2 and M3 (pin access) kept at 0.25, halved one pass's
   overflow. The overflow that remains sits where a wire cannot be: 1,024
@@ -78,8 +79,8 @@ A buffer at the top of each payload channel, meant to take the write-data
 trunks off the macros (where only M6 runs east and west), made things worse:
 the 792 buffers crowded the row just above the macro band, which was already
 the second-worst area. Without overflow iterations the band itself
-overflowed little; run 011's band overflow came from the iterations moving
-wires there.
+overflowed little, so run 011's band overflow most likely came from the
+iterations moving wires there.
 
 Placement
 ---------
