@@ -70,16 +70,12 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] in_read;
   logic [ENTRIES-1:0] request;
-  logic [ENTRIES-1:0] ready_all;
-  logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0][3:0] port;
   logic [ENTRIES-1:0][1:0] latency;
   logic [ENTRIES-1:0][3:0] occupancy;
   logic [ENTRIES-1:0] broadcast_now;
   logic [ENTRIES-1:0][2:0] now_kind;
-  logic [ENTRIES-1:0][7:0] now_tag;
-  logic [ENTRIES-1:0][5:0] now_mask;
   logic [ENTRIES-1:0] dest_valid;
   logic [ENTRIES-1:0][1:0] dest_kind;
   logic [ENTRIES-1:0][7:0] dest_tag;
@@ -230,16 +226,12 @@ module cuesta_iq_array #(
       .valid            (valid[e]),
       .in_read          (in_read[e]),
       .request          (request[e]),
-      .ready_all        (ready_all[e]),
-      .waiting          (waiting[e]),
       .blocked          (blocked[e]),
       .port             (port[e]),
       .latency          (latency[e]),
       .occupancy        (occupancy[e]),
       .broadcast_now    (broadcast_now[e]),
       .now_kind         (now_kind[e]),
-      .now_tag          (now_tag[e]),
-      .now_mask         (now_mask[e]),
       .dest_valid       (dest_valid[e]),
       .dest_kind        (dest_kind[e]),
       .dest_tag         (dest_tag[e]),
@@ -284,7 +276,7 @@ module cuesta_iq_array #(
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [ENTRIES-1:0] on_port;
-    logic [ENTRIES-1:0] offer;
+    logic [ENTRIES-1:0] port_request;
     logic [ENTRIES-1:0] candidate;
     logic [ENTRIES-1:0] port_grant;
     logic [ENTRIES-1:0] reading;
@@ -292,8 +284,6 @@ module cuesta_iq_array #(
     logic masked_request;
     logic [GRANT_BITS-1:0] granted;
     logic [2:0] now_kind_read;
-    logic [7:0] now_tag_read;
-    logic [5:0] now_mask_read;
     logic [2:0] late_kind;
     logic [7:0] late_tag;
     logic [5:0] late_mask;
@@ -306,10 +296,10 @@ module cuesta_iq_array #(
 
     // A guarded port offers its masked requests to select as well, so the
     // oldest one holds back every younger grant until it can go itself.
-    assign offer = waiting & on_port & ({ENTRIES{guard[p]}} | ~blocked);
-    assign candidate = ready_all & offer;
-    assign any_request = |(request & on_port);
-    assign masked_request = |(request & on_port & blocked);
+    assign port_request = request & on_port;
+    assign candidate = port_request & ({ENTRIES{guard[p]}} | ~blocked);
+    assign any_request = |port_request;
+    assign masked_request = |(port_request & blocked);
 
     cuesta_iq_select #(
       .ENTRIES (ENTRIES)
@@ -325,19 +315,17 @@ module cuesta_iq_array #(
     always_comb begin
       granted = '0;
       now_kind_read = '0;
-      now_tag_read = '0;
-      now_mask_read = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         granted = granted | (grant_field[e] & {GRANT_BITS{port_grant[e]}});
         now_kind_read = now_kind_read | (now_kind[e] & {3{port_grant[e]}});
-        now_tag_read = now_tag_read | (now_tag[e] & {8{port_grant[e]}});
-        now_mask_read = now_mask_read | (now_mask[e] & {6{port_grant[e]}});
       end
     end
 
+    // The tag and mask come from the grant's fields, gated by its broadcast
+    // bit after the read, so that each grant bit loads one read of them.
     assign fast_kind[p] = now_kind_read | late_kind;
-    assign fast_tag[p] = now_tag_read | late_tag;
-    assign fast_mask[p] = now_mask_read | late_mask;
+    assign fast_tag[p] = (granted[13:6] & {8{granted[17]}}) | late_tag;
+    assign fast_mask[p] = (granted[5:0] & {6{granted[17]}}) | late_mask;
 
     // The reservation masks a latency-1 request whenever the delay line or
     // the occupancy broadcasts in its cycle, so the OR above never merges two.

@@ -39,16 +39,12 @@ module cuesta_iq_entry (
   output logic                  valid,
   output logic                  in_read,
   output logic                  request,
-  output logic                  ready_all,
-  output logic                  waiting,
   output logic                  blocked,
   output logic [3:0]            port,
   output logic [1:0]            latency,
   output logic [3:0]            occupancy,
   output logic                  broadcast_now,
   output logic [2:0]            now_kind,
-  output logic [7:0]            now_tag,
-  output logic [5:0]            now_mask,
   output logic                  dest_valid,
   output logic [1:0]            dest_kind,
   output logic [7:0]            dest_tag,
@@ -233,37 +229,41 @@ module cuesta_iq_entry (
 
   // state and request
   logic free;
+  logic valid_next;
+  logic standing;
 
   assign free = in_read && !(|(port_kill & port));
+  assign valid_next = allocate || (valid && !free);
 
+  // The request's terms other than the cancel are registered from their
+  // next values, so the loop starts at one flop and the cancel gates. This
+  // uses ready_next even while the ready gate is closed, which is safe
+  // because the gate closes only on a valid entry with every source ready
+  // and no mask, whose ready_next is then all ones.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
       in_read <= 1'b0;
+      standing <= 1'b0;
     end else begin
-      valid <= allocate || (valid && !free);
+      valid <= valid_next;
       in_read <= grant;
+      standing <= valid_next && !grant && (&ready_next);
     end
   end
 
-  // The ready bits are the late term of the request, so they are kept
-  // apart for select.
-  assign ready_all = &ready;
-  assign waiting = valid && !in_read && !(|(dependence_q & request_cancel_mask));
-  assign request = ready_all && waiting;
+  assign request = standing && !(|(dependence_q & request_cancel_mask));
 
   // fields out
   assign latency = latency_q;
   assign occupancy = occupancy_q;
   assign broadcast_now = dest_valid_q && (occupancy_q == 4'd0) && (latency_q == 2'd0);
 
-  // Destination as broadcast in the grant cycle, zero unless it broadcasts
-  // then, so that the ports' reads can be ORed with their delay lines.
+  // Kind as broadcast in the grant cycle, decoded and zero unless it
+  // broadcasts then, so that the ports' reads need no decode.
   assign now_kind[0] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_SEGMENT);
   assign now_kind[1] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_PREDICATE);
   assign now_kind[2] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_LENGTH);
-  assign now_tag = dest_tag_q & {8{broadcast_now}};
-  assign now_mask = dependence_q & {6{broadcast_now}};
   assign dest_valid = dest_valid_q;
   assign dest_kind = dest_kind_q;
   assign dest_tag = dest_tag_q;
