@@ -35,10 +35,23 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_iterations 1000 -skip_last_gasp
 
 # SLVT on the loop
-# Synthesis maps to LVT. Here the cells on the worst path to each failing
-# endpoint go to SLVT, worst endpoints first, until a fifth of the cells are
-# SLVT. That keeps room under the 25% limit for the clock tree and hold
-# buffers, and it spends SLVT where the placed wires say the loop needs it.
+# Synthesis maps to LVT, and repair and the fanout trees add RVT buffers. In
+# each round the cells on the worst path to every failing endpoint go to
+# SLVT, buffers included, and the paths are timed again, since a swap moves
+# the worst path of many endpoints at once. One round gained 37 ps and three
+# gained 134 ps on run 013's first placement. The rounds stop at a fifth of
+# the cells, which keeps room under the 25% limit for the clock tree and
+# hold buffers.
+proc vt_count {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set cells 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -46,27 +59,65 @@ foreach inst [$block getInsts] {
   }
 }
 set limit [expr {int(0.20 * $cells)}]
-set swapped 0
-set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
-foreach path_end $paths {
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || $swapped >= $limit} {
-      continue
+set slvt [vt_count *_75t_SL]
+for {set round 1} {$round <= 8 && $slvt < $limit} {incr round} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $slvt >= $limit} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[string match ICG* $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set cell [get_lib_cells -quiet */$faster]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      replace_cell $inst [lindex $cell 0]
+      incr swapped
+      incr slvt
     }
-    set master [get_property $inst ref_name]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
-      continue
-    }
-    set cell [get_lib_cells -quiet */$faster]
-    if {[llength $cell] == 0} {
-      continue
-    }
-    replace_cell $inst [lindex $cell 0]
-    incr swapped
+  }
+  estimate_parasitics -placement
+  puts "SLVT round $round: $swapped cells on [llength $paths] failing paths, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {$swapped == 0} {
+    break
   }
 }
-puts "SLVT: $swapped cells on [llength $paths] failing paths"
+
+# RVT off the loop
+# Leakage is two thirds of idle power at SS, so every LVT cell whose pins
+# all keep more than 200 ps of slack goes to RVT, flops included. RVT is
+# about a quarter slower, which such a path can absorb.
+set recovered 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] || [string match ICG* $master]} {
+    continue
+  }
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < 200.0} {
+    continue
+  }
+  set cell [get_lib_cells -quiet */$slower]
+  if {[llength $cell] == 0} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $cell 0]
+  incr recovered
+}
+estimate_parasitics -placement
+puts "RVT: $recovered cells with 200 ps of slack, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
 # Legalization
 detailed_placement
