@@ -135,10 +135,21 @@ them.
      - 87,095 placed
      - 11,923 placed
 
+   * - 013
+     - 0742241, flow 1be3e52
+     - global route; detailed routing not started
+     - -336 (placement), -440 (tree), -1,242 (global route)
+     - -437 (placement), -599 (tree)
+     - +5.0 at FF (tree), -69.8 at FF (global route)
+     - 41,735 (ten iterations)
+     - n/a
+     - 82,082 placed
+     - 11,259 placed
+
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
 ``005_place_40d.rst``, ``006_place_40e.rst``, ``007_route_40f.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
 ``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
-``012_route_40h.rst``.
+``012_route_40h.rst``, ``013_place_40i.rst``.
 Pictures are in ``images/``.
