@@ -5,45 +5,46 @@ up to two micro-ops a cycle from rename over a credit link, wakes their
 sources from six result-tag broadcasts (four issue ports and two load
 returns), and issues up to four a cycle on two FMA ports, a permute port and
 an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
-850 MHz (1.176 ns), with 40 entries, about 92,000 standard cells after
-routing and eight 64 x 64 payload macros.
+850 MHz (1.176 ns), with 40 entries, about 82,000 placed standard cells
+and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_40g_small.png)
+![placed layout](runs/images/place_40i_small.png)
 
-**Status: not signed off.** Run 011 took the design through detailed routing
-to a GDS and a whole sign-off run in every mode and corner, recorded in
-`runs/signoff.csv` (verdict and excerpts in `runs/011_signoff.txt`). The
-routing is not clean. Global routing still overflows where the die's
-shortest cut runs through the array, and detailed routing ran only its first
-pass, so signoff's routing check finds 40,022 shorts and its DRC and LVS see
-spacing errors and 2,581 shorts in the GDS. Setup timing of the wakeup loop
-misses by about half a period. Run 012 widened the ring kept sparse round
-the keep-out and let the global router plan on 90% of M4 to M7: its
-overflow fell on paper, but the detailed router's first pass left 273,152
-violations, so the flow went back to run 011's settings and run 011 stays
-the reference. Figures below are from run 011 (RTL of ccbf1a2, flow of
-b55cdfd to 6e2de86 as runs/011 lists, own checks of ef90f8a, the whole
-sign-off run of 17310a1) unless the row says otherwise.
+**Status: not signed off.** The head of the repository is run 013 (RTL of
+0742241, flow of 1be3e52), taken through placement, the clock tree and
+global routing. Its loop registers the request's terms other than the cancel
+and reads the broadcast tag once, and placement now spends SLVT in rounds on
+the failing paths and RVT off them. That took placed setup from -594.2 ps
+(run 012) to -335.9 ps and synthesis from 79,368 to 76,253 cells, but the
+global routes overflow by 41,735 in the keep-out's column, so run 013 was
+not routed in detail. The last routed design is run 011 (RTL of ccbf1a2),
+whose GDS went through a whole sign-off run in every mode and corner,
+recorded in `runs/signoff.csv` (verdict and excerpts in
+`runs/011_signoff.txt`). Its routing is not clean (40,022 shorts in
+signoff's routing check, DRC spacing errors and 2,581 shorts in LVS), and
+its setup misses by about a period with extracted wires. Sign-off figures
+below are run 011's, with own checks of ef90f8a and the whole sign-off run
+of 17310a1; rows that name run 013 come from its reports.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0 | -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints), -676.2 ps after the clock tree with estimated wires | 011 |
-| hold at FF | WNS >= 0 | -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT), +5.0 ps after the clock tree with estimated wires | 011 |
+| core clock, setup at SS with 5% OCV | WNS >= 0 | -335.9 ps placed, -439.8 ps after the clock tree, -1,241.6 ps on the global routes (run 013); -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 013, 011 |
+| hold at FF | WNS >= 0 | +5.0 ps after the clock tree, -69.8 ps on the global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 013, 011 |
 | full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
-| SLVT share of instances | 25% at most | 8.8% in the final database | 011, `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 97.55% (6,822 of 6,993) in the final netlist | 011, `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -42.9 to +35.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (`reports/cts.txt`); signoff clocks passes the window with extracted wires and fails clock slew (189 pins) | 011 |
-| utilization at the floorplan | 46% | 46.00% | 011 |
-| die aspect | 1.6:1 | 209.5 x 131.0 um | 011 |
+| SLVT share of instances | 25% at most | 16.8% placed (run 013); 8.8% in the final database (run 011) | 013, 011, `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 97.57% (6,862 of 7,033) in the synthesized netlist (run 013); 97.55% in the final netlist (run 011) | 013, 011, `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -50.1 to +38.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (run 013, `reports/cts.txt`); signoff clocks passes the window with extracted wires and fails clock slew (189 pins, run 011) | 013, 011 |
+| utilization at the floorplan | 46% | 46.00% | 013 |
+| die aspect | 1.6:1 | 207.0 x 129.3 um | 013 |
 | keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 | 011, floorplan check |
-| instances | about 50,000 planned, 100,000 ceiling | 79,368 synthesized, 87,018 placed, 91,902 in the final database | 011 |
+| instances | about 50,000 planned, 100,000 ceiling | 76,253 synthesized, 82,082 placed (run 013); 91,902 in run 011's final database | 013, 011 |
 | scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics | 011, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | 204,869 router violations after the first pass; signoff routing 40,022 shorts, no open net, nothing above M7; DRC spacing errors; LVS 2,581 shorts | 011 |
+| routing, DRC, LVS | clean | global routes overflow by 41,735 after ten iterations (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
@@ -62,15 +63,16 @@ enable caught 18 and 108 in a scratch copy of the bench, but signoff's
 design check keeps the bench from looking inside the design, so they stand
 as listed survivors. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
-step is routability, and it lies in the netlist rather than the flow: the
-overflow that global routing leaves sits where the die's shortest cut runs
-north and south through the array, crossed by 4,975 nets against about
-5,600 horizontal tracks, with the design at 1.84 times the planned cells
-(runs 007, 010, 011 and 012).
+step is routability, and it lies in the netlist rather than the flow. The
+overflow that global routing leaves sits in the keep-out's column, where
+4,497 nets cross the die from west to east (run 013) on the horizontal
+tracks that the keep-out leaves. Most of them are the select's candidates
+and age bits, the entries' source tags on their way to the four read stages
+and the broadcasts' trees (runs 011, 012 and 013).
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit, as 0742241 names run 012's placed paths.
 
 This is one flat level, so signoff's flat timing across a hierarchy does not
 apply.
