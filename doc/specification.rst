@@ -97,14 +97,14 @@ its request other than the cancel (every source ready, valid, not in the read
 stage) from their next values, so the request is that flop ANDed with the
 cancel term. Each entry keeps the OR of its five ready-bit masks in six flops
 of its own, loaded together with the masks, so a cancel reaches the request
-through two gates. And each entry offers the kind of its
-destination for the loop already decoded and zero unless it broadcasts in its
-grant cycle (latency 1, no occupancy), while the tag and mask that the port
-reads anyway for its delay line are gated by the read broadcast bit. A port's
-broadcast into the array is then one AND-OR of that read and the delay line's
-broadcast, which is zero when idle. The two never meet, because the reservation masks a
-latency-1 request whenever the delay line or the occupancy broadcasts in its
-cycle, and an assertion in the array checks it in every bench run.
+through two gates. And each entry offers the kind of its destination for the
+loop already decoded and zero unless it broadcasts in its grant cycle (latency
+1, no occupancy), while the tag and mask that the port reads anyway for its
+delay line are gated by the read broadcast bit. A port's broadcast into the
+array is then one AND-OR of that read and the delay line's broadcast, which is
+zero when idle. The two never meet, because the reservation masks a latency-1
+request whenever the delay line or the occupancy broadcasts in its cycle, and
+an assertion in the array checks it in every bench run.
 
 Select takes, for each port, the oldest request among the entries bound to
 it. Age comes from a matrix of ``ENTRIES`` x ``ENTRIES`` bits of which only the
