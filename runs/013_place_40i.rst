@@ -137,6 +137,29 @@ keep-out, and 4,663 across x = 115 um (4,975 in run 012).
 The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
 the detours of the overflowing routes take back what placement gained.
 
+Power
+-----
+
+``scripts/power_ratios.py`` on the clock-tree netlist, with wires estimated
+from the placement rather than extracted, so its switching power is lower
+than a final netlist's::
+
+   corner  run         internal  switching   leakage     total  of full load  limit
+   SS      idle           0.521      0.378     2.566     3.465    18.6% over    15%
+   SS      quarter        4.792      3.022     2.379    10.193    54.9% over    45%
+   SS      workload       9.753      6.654     2.171    18.579
+   TT      idle           0.648      0.484     0.373     1.505     7.4%         15%
+   TT      quarter        5.721      3.871     0.347     9.939    48.7% over    45%
+
+Idle leakage at SS rose from run 011's 2.090 mW to 2.566 mW. At SS an SLVT
+inverter leaks 6.3 times an LVT one and 40 times an RVT one (INVx1: 19.4,
+3.1 and 0.48 nW), so the 13,793 SLVT cells outweigh the 20,750 that went to
+RVT. Moving more LVT cells to RVT does not help: with a threshold of 100 ps
+and then 50 ps, another 7,679 cells moved and OpenSTA's leakage at SS fell
+only from 3.04 to 2.98 mW. The SLVT rounds bought about 190 ps of the
+placed loop (-523.6 ps after the first round) at the price of the idle
+limit, which run 011 met with 14.9%.
+
 Conclusion
 ----------
 

@@ -41,7 +41,7 @@ of 17310a1; rows that name run 013 come from its reports.
 | keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 | 011, floorplan check |
 | instances | about 50,000 planned, 100,000 ceiling | 76,253 synthesized, 82,082 placed (run 013); 91,902 in run 011's final database | 013, 011 |
 | scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
-| idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics | 011, `scripts/power_ratios.py` |
+| idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
 | routing, DRC, LVS | clean | global routes overflow by 41,735 after ten iterations (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
