@@ -137,6 +137,43 @@ keep-out, and 4,663 across x = 115 um (4,975 in run 012).
 The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
 the detours of the overflowing routes take back what placement gained.
 
+Two placement trials, each through the clock tree and ten global-route
+iterations from run 013's scan database, tested whether the crossing can be
+moved off the keep-out's column. Each held one region to a lower density
+during global placement only, as the flow does with the ring round the
+keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed WNS (ps)
+     - overflow
+     - global-route WNS (ps)
+     - where the overflow sits
+   * - run 013
+     - -335.9
+     - 41,735
+     - -1,241.6
+     - x from 70 to 100 um, the keep-out's column
+   * - everything west of the keep-out at 40%, density 0.58
+     - -359.9
+     - 48,730
+     - -1,410.0
+     - x from 110 to 150 um
+   * - the keep-out's column and 10 um either side at 35%, density 0.57
+     - -363.2
+     - 29,971
+     - -1,353.4
+     - x from 100 to 130 um
+
+Both moved the crowding east instead of removing it. Fewer cells west of
+the keep-out put the die's midpoint, and with it the cut that most nets
+cross, further east. A sparse column left the keep-out's tracks to the
+crossing nets and took 28% off the overflow, but its neighbour became the
+narrowest cut, and the loop lost 112 ps on the global routes. Neither went
+into the flow.
+
 Power
 -----
 
