@@ -134,6 +134,18 @@ and in the channels between the macro pairs. ``scripts/cut_nets.tcl`` on
 the clock-tree database counts 4,497 nets across x = 83 um, through the
 keep-out, and 4,663 across x = 115 um (4,975 in run 012).
 
+Traced up through buffers, inverters and hold cells to the signal each one
+carries (``scripts/cut_nets.tcl`` of this record's commit), the 4,335 signal
+nets across x = 83 um are mostly these::
+
+   414  select candidates (the OA211 of request, port and guard)
+   393  dispatch registers, to every entry's fields and to all eight macros
+   389  entries' segment tags, to the four read stages
+   351  grants, to the four ports' reads
+   349  age-matrix bits, to the selects of both rows and all four ports
+   308  entries' predicate and length tags, source valid bits, dependence
+   102  broadcast tags
+
 The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
 the detours of the overflowing routes take back what placement gained.
 
