@@ -143,7 +143,7 @@ nets across x = 83 um are mostly these::
    389  entries' segment tags, to the four read stages
    351  grants, to the four ports' reads
    349  age-matrix bits, to the selects of both rows and all four ports
-   308  entries' predicate and length tags, source valid bits, dependence
+   373  entries' predicate and length tags, source valid bits, dependence
    102  broadcast tags
 
 The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
