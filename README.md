@@ -66,9 +66,11 @@ listed in `signoff/pending`, each row with its figure and cause. The next
 step is routability, and it lies in the netlist rather than the flow. The
 overflow that global routing leaves sits in the keep-out's column, where
 4,497 nets cross the die from west to east (run 013) on the horizontal
-tracks that the keep-out leaves. Most of them are the select's candidates
-and age bits, the entries' source tags on their way to the four read stages
-and the broadcasts' trees (runs 011, 012 and 013).
+tracks that the keep-out leaves. The largest groups are the select's
+candidates (414), the dispatch registers on their way to every entry and
+all eight macros (393), the entries' segment tags on their way to the four
+read stages (389), the grants (351) and the age-matrix bits (349), counted
+by `scripts/cut_nets.tcl` (runs 011, 012 and 013).
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
