@@ -147,7 +147,16 @@ nets across x = 83 um are mostly these::
    102  broadcast tags
 
 The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
-the detours of the overflowing routes take back what placement gained.
+the detours of the overflowing routes take back what placement gained. Its
+worst path (``report_checks`` with ``estimate_parasitics -global_routing``
+on the global-route database) is the placed loop with two nets routed far
+out of their way, which add 1.3 ns between them::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        6   55.4  180.9   38.7  559.0 v _105109_/Y (INVx2_ASAP7_75t_SL)
+        1    2.1   60.2  507.3 1066.3 v _105982_/Y (AO222x2_ASAP7_75t_SL)
+       10  104.9   50.9   56.7 1819.1 v tree_6037/Y (BUFx6f_ASAP7_75t_L)
+        6    4.6  119.4  790.1 2609.3 v _100573_/Y (AND5x1_ASAP7_75t_SL)
 
 Two placement trials, each through the clock tree and ten global-route
 iterations from run 013's scan database, tested whether the crossing can be
