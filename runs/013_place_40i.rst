@@ -150,7 +150,7 @@ The setup estimate on the global routes, -1,241.6 ps, is run 012's again:
 the detours of the overflowing routes take back what placement gained. Its
 worst path (``report_checks`` with ``estimate_parasitics -global_routing``
 on the global-route database) is the placed loop with two nets routed far
-out of their way, which add 1.3 ns between them::
+out of their way, which take 1.3 ns between them::
 
    Fanout    Cap   Slew  Delay   Time   Description
         6   55.4  180.9   38.7  559.0 v _105109_/Y (INVx2_ASAP7_75t_SL)
