@@ -97,7 +97,7 @@ through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
 and the share of flops behind clock gates. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 18 to 20 minutes.
+took 15 to 20 minutes (15 minutes on 4cadee9).
 
 ## Building
 
