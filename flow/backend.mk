@@ -29,12 +29,17 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stitched.odb flow/cts.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETUP)
 	CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl > $(FLOW_LOGS)/global_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/global_route.log; exit 1)
 
+# Repair on the global routes, which then are planned again
+$(FLOW_BUILD)/global_repaired.odb: $(FLOW_BUILD)/global_route.odb flow/route_repair.tcl $(FLOW_SETUP)
+	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/route_repair.tcl > $(FLOW_LOGS)/route_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_repair.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/global_repair.txt
+
 # Detailed routing repeats exactly only at a fixed thread count, so it runs
 # at its own, whatever THREADS the other stages take.
 ROUTE_THREADS := 14
 # Last detailed-routing iteration (the router's own default is 64)
 ROUTE_ITERATIONS ?= 10
-$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLOW_SETUP)
 	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
@@ -85,5 +90,5 @@ $(FLOW_BUILD)/sdc/.copied: $(BACKEND_SDC)
 
 backend-clean:
 	rm -rf $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt $(FLOW_BUILD)/cts.odb \
-	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
+	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/global_repaired.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
 	  $(FLOW_BUILD)/$(DESIGN)*.lib $(FLOW_BUILD)/$(DESIGN).lef $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/sdc

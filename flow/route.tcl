@@ -3,7 +3,7 @@ set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
   read_db $::env(BUILD_DIR)/cts.odb
 } else {
-  read_db $::env(BUILD_DIR)/global_route.odb
+  read_db $::env(BUILD_DIR)/global_repaired.odb
 }
 source flow/setup.tcl
 set block [ord::get_db_block]

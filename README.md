@@ -106,7 +106,7 @@ took 15 to 20 minutes (15 minutes on 4cadee9).
 | `make synth` | `build/cuesta_iq/synth.v` |
 | `make floorplan`, `grid`, `scan` | floorplan, power grid and scan flops, each a saved database |
 | `make place` | `build/cuesta_iq/placed.odb`, timing and summary reports, a picture |
-| `make stitch`, `cts`, `route` | scan chains and their list, clock trees with hold repair, global and detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 10 by default) |
+| `make stitch`, `cts`, `route` | scan chains and their list, clock trees with hold repair, global routing, repair on the global routes and a second global route, detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 10 by default) |
 | `make eco` | hold, slew and capacitance repair on the extracted routes, rerouting what it touched (`eco.odb`, not yet fed into `final`) |
 | `make final views` | `final.odb`, `final.gds` and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
 | `make signoff` | the release: every result from a clean checkout, the whole sign-off, then the own checks |
