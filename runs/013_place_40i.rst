@@ -2,7 +2,8 @@ Run 013: the loop's request registered, Vt in rounds
 =====================================================
 
 RTL of 0742241 and flow of 1be3e52, synthesized, placed, stitched, given
-its clock tree and routed globally at seven and eight threads. Detailed
+its clock tree and routed globally at seven and eight threads, then
+repaired on its global routes and routed globally again with 93cfa03. Detailed
 routing was not started, because the global routes still overflow.
 Picture: ``runs/images/place_40i.png``.
 
@@ -157,6 +158,26 @@ out of their way, which take 1.3 ns between them::
         1    2.1   60.2  507.3 1066.3 v _105982_/Y (AO222x2_ASAP7_75t_SL)
        10  104.9   50.9   56.7 1819.1 v tree_6037/Y (BUFx6f_ASAP7_75t_L)
         6    4.6  119.4  790.1 2609.3 v _100573_/Y (AND5x1_ASAP7_75t_SL)
+
+Repair on the global routes
+---------------------------
+
+A new stage (``flow/route_repair.tcl``, commit 93cfa03) runs repair_design
+on the global routes' parasitics and routes again in full, 39 minutes at
+eight threads. The router's incremental mode stopped in repair with a heap
+underflow on a signal net (``GRT-0183`` on ``u_array.blocked_next[19]``),
+hence the full second route. From ``reports/global_repair.txt`` and the
+log::
+
+   [INFO RSZ-0034] Found 1024 slew violations.
+   [INFO RSZ-0038] Inserted 1862 buffers in 1026 nets.
+   Total          3668865       2274619           62.00%            31 / 22 / 43249
+   setup WNS at SS  -1053.3 ps
+   hold WNS at FF   -51.1 ps
+
+On the old routes the repair alone reached -714.5 ps (a trial), but the
+second route detours other nets: its worst path again has a 419 ps net
+from a dependence flop's inverter to the cancel gate.
 
 Two placement trials, each through the clock tree and ten global-route
 iterations from run 013's scan database, tested whether the crossing can be

@@ -138,10 +138,12 @@ them.
    * - 013
      - 0742241, flow 1be3e52
      - global route; detailed routing not started
-     - -336 (placement), -440 (tree), -1,242 (global route)
+     - -336 (placement), -440 (tree), -1,242 (global route), -1,053
+       (repaired global route)
      - -437 (placement), -599 (tree)
-     - +5.0 at FF (tree), -69.8 at FF (global route)
-     - 41,735 (ten iterations)
+     - +5.0 at FF (tree), -69.8 at FF (global route), -51.1 at FF
+       (repaired global route)
+     - 41,735 (ten iterations), 43,249 after repair
      - n/a
      - 82,082 placed
      - 11,259 placed

@@ -28,8 +28,8 @@ of 17310a1; rows that name run 013 come from its reports.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0 | -335.9 ps placed, -439.8 ps after the clock tree, -1,241.6 ps on the global routes (run 013); -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 013, 011 |
-| hold at FF | WNS >= 0 | +5.0 ps after the clock tree, -69.8 ps on the global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 013, 011 |
+| core clock, setup at SS with 5% OCV | WNS >= 0 | -335.9 ps placed, -439.8 ps after the clock tree, -1,241.6 ps on the global routes and -1,053.3 ps on the repaired global routes (run 013); -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 013, 011 |
+| hold at FF | WNS >= 0 | +5.0 ps after the clock tree, -51.1 ps on the repaired global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 013, 011 |
 | full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
@@ -44,7 +44,7 @@ of 17310a1; rows that name run 013 come from its reports.
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | global routes overflow by 41,735 after ten iterations (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
+| routing, DRC, LVS | clean | global routes overflow by 41,735 after ten iterations and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
