@@ -11,8 +11,8 @@ and eight 64 x 64 payload macros.
 ![placed layout](runs/images/place_40i_small.png)
 
 **Status: not signed off.** The head of the repository is run 013 (RTL of
-0742241, flow of 1be3e52), taken through placement, the clock tree and
-global routing. Its loop registers the request's terms other than the cancel
+0742241, flow of 1be3e52, and 93cfa03 for the repair on the global routes),
+taken through placement, the clock tree and global routing. Its loop registers the request's terms other than the cancel
 and reads the broadcast tag once, and placement now spends SLVT in rounds on
 the failing paths and RVT off them. That took placed setup from -594.2 ps
 (run 012) to -335.9 ps and synthesis from 79,368 to 76,253 cells, but the
@@ -30,7 +30,7 @@ of 17310a1; rows that name run 013 come from its reports.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | WNS >= 0 | -335.9 ps placed, -439.8 ps after the clock tree, -1,241.6 ps on the global routes and -1,053.3 ps on the repaired global routes (run 013); -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 013, 011 |
 | hold at FF | WNS >= 0 | +5.0 ps after the clock tree, -51.1 ps on the repaired global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 013, 011 |
-| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL, signoff bench |
+| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL of 0742241, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
 | SLVT share of instances | 25% at most | 16.8% placed (run 013); 8.8% in the final database (run 011) | 013, 011, `scripts/cell_mix.tcl` |
@@ -38,7 +38,7 @@ of 17310a1; rows that name run 013 come from its reports.
 | port registers near the mean clock arrival | within 5% of the period (signoff) | -50.1 to +38.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (run 013, `reports/cts.txt`); signoff clocks passes the window with extracted wires and fails clock slew (189 pins, run 011) | 013, 011 |
 | utilization at the floorplan | 46% | 46.00% | 013 |
 | die aspect | 1.6:1 | 207.0 x 129.3 um | 013 |
-| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 | 011, floorplan check |
+| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 (run 013's clock-tree database) | 013, floorplan check |
 | instances | about 50,000 planned, 100,000 ceiling | 76,253 synthesized, 82,082 placed (run 013); 91,902 in run 011's final database | 013, 011 |
 | scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
