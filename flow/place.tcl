@@ -42,24 +42,18 @@ repair_timing -setup -repair_tns 0 -max_iterations 1000 -skip_last_gasp
 # gained 134 ps on run 013's first placement. The rounds stop at a fifth of
 # the cells, which keeps room under the 25% limit for the clock tree and
 # hold buffers.
-proc vt_count {pattern} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+  set name [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* $name]} {
     incr cells
+    if {[string match *_75t_SL $name]} {
+      incr slvt
+    }
   }
 }
 set limit [expr {int(0.20 * $cells)}]
-set slvt [vt_count *_75t_SL]
 for {set round 1} {$round <= 8 && $slvt < $limit} {incr round} {
   set swapped 0
   set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
@@ -99,8 +93,9 @@ foreach inst [$block getInsts] {
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] || [string match ICG* $master]} {
     continue
   }
+  set sta_inst [get_cells [$inst getName]]
   set worst 1e9
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+  foreach pin [get_pins -quiet -of_objects $sta_inst] {
     set slack [get_property $pin slack_max]
     if {$slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -113,7 +108,7 @@ foreach inst [$block getInsts] {
   if {[llength $cell] == 0} {
     continue
   }
-  replace_cell [get_cells [$inst getName]] [lindex $cell 0]
+  replace_cell $sta_inst [lindex $cell 0]
   incr recovered
 }
 estimate_parasitics -placement
