@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and later once more from the same two
-documents. Each case below was worked through the plan by hand. The plan and
+documents. The change of the wakeup loop to producer rows had a third review,
+from the statement of work, the specification, the interface document and
+the array's RTL. Each case below was worked through the plan by hand. The plan and
 the specification carry every fix. The last column names the bench run
 (``+test=NAME``), model or flow report that covers the case; a run that does
 not exist yet is marked as planned.
@@ -185,3 +187,52 @@ Second review
      - credits are held until rename raises ``credit_ready``; the owed count
        keeps them
      - ``reset_core`` (``credit_ready`` held low after reset)
+
+Review of the producer rows
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Rename gives tag T to a new latency-1 producer A five cycles after
+       T's last broadcast, while a micro-op C that read the old T still waits
+       for a load. A is granted on a speculative wake and killed by its
+       cancel. With tag compare, A's broadcast re-sets C's ready bit with A's
+       mask and the cancel clears it, so C waits for A. With producer rows,
+       A's grant never reaches C, and C issues three cycles earlier
+     - medium
+     - the interface now also requires every reader of the old value to have
+       left before a tag is given to a new producer, which a rename that
+       frees a register when its overwriting micro-op commits meets; under
+       that rule a tag has one producer in the queue and the rows are exact
+     - every bench run (the bench's rename frees a tag only once no micro-op
+       reads it)
+   * - R3-2
+     - The specification said that only waiting sources are compared with
+       the queued destinations, while the array also compares a source made
+       ready by the history with a live mask
+     - minor
+     - wording: every source that is not ready with an empty mask
+     - the specification's section on the loop
+   * - R3-3
+     - The array said that a source held by its row is out of reach of any
+       broadcast, while its comparators stay enabled after allocation
+     - minor
+     - comment corrected; under the rule of R3-1 no broadcast of its tag can
+       come while the row holds it
+     - the array's RTL
+   * - R3-4
+     - Not a fault of the function: the grant's latency and occupancy are
+       still read through the one-hot grant into the port's reservation,
+       whose next value every entry registers, so that path stays one cycle
+       long
+     - minor
+     - none in the RTL; placed timing is checked on it as well as on the loop
+     - run 014's placed paths

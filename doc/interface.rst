@@ -386,7 +386,12 @@ cycle and of the five cycles before it, so no wake is missed in between.
 Rename may give a tag to a new producer only once the previous producer's
 wake has left ``wake_`` two cycles before, that is five cycles after its last
 broadcast. A consumer of the new producer sent earlier could match the old
-broadcast in the history and issue too soon.
+broadcast in the history and issue too soon. Every micro-op that reads the
+old value must also have left its ``issue_`` port by then, as it has when
+rename frees a register at the commit of the micro-op that overwrites it.
+The queue wakes the consumers of a latency-1 producer through stored
+dependences rather than through its tag, so it relies on one producer of a
+tag in the queue at a time.
 
 A micro-op that is killed again and again keeps its age, so it wins its port
 on each replay, and a younger ready micro-op on that port waits up to two

@@ -79,40 +79,73 @@ inside the statement of work's limit of six.
 The wakeup-select loop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The loop runs in one cycle from the ready flops through request, age-ordered
-select, the one-hot grant, the read of the granted entry's destination tag,
-the broadcast across the array, the compare in every entry and the OR of the
-six matches back into the ready flop. A dependent single-cycle micro-op is
-therefore granted the cycle after its producer. Goshima et al., "Instruction
-Issue Logic of the Dualflow Architecture" (IPSJ Journal 42(4), 2001), explain
-in section 2.2 why wakeup and select must share one cycle, and in sections 2.3
-and 2.4 split wakeup into tag read, tag drive, tag match and match OR, of
-which drive and match are dominated by wires. Section 4 of the same paper
-stores decoded dependence vectors instead of comparing tags. We kept tag
-compare, because the broadcast history, the allocation match and the load
-cancel all work on tags.
+A dependent single-cycle micro-op is granted the cycle after its producer, so
+wakeup and select share one cycle. Goshima et al., "Instruction Issue Logic of
+the Dualflow Architecture" (IPSJ Journal 42(4), 2001), explain in section 2.2
+why they must, and in sections 2.3 and 2.4 split wakeup by tag compare into
+tag read, tag drive, tag match and match OR, of which drive and match are
+dominated by wires. Section 4 of the same paper stores decoded dependence
+vectors instead, so that the grant itself wakes the consumers. We use both
+forms. A producer of latency 1 wakes its consumers through dependence
+vectors, and every other broadcast (latencies 2 to 4, unpipelined micro-ops
+and the two load channels) leaves a register and is compared by tag. The
+history, the allocation match against it and the ``wake_`` export keep
+working on tags, so each port still broadcasts the tag of a latency-1 grant
+on its own outputs.
 
-Three details keep logic out of the loop. Each entry registers the terms of
-its request other than the cancel (every source ready, valid, not in the read
-stage) from their next values, so the request is that flop ANDed with the
-cancel term. Each entry keeps the OR of its five ready-bit masks in six flops
-of its own, loaded together with the masks, so a cancel reaches the request
-through two gates. And each entry offers the kind of its destination for the
-loop already decoded and zero unless it broadcasts in its grant cycle (latency
-1, no occupancy), while the tag and mask that the port reads anyway for its
-delay line are gated by the read broadcast bit. A port's broadcast into the
-array is then one AND-OR of that read and the delay line's broadcast, which is
-zero when idle. The two never meet, because the reservation masks a latency-1
-request whenever the delay line or the occupancy broadcasts in its cycle, and
-an assertion in the array checks it in every bench run.
+Each entry has a producer row of ``ENTRIES`` bits. At allocation every source
+that is not ready with an empty mask is compared with the destinations of the valid entries that
+broadcast in their grant cycle (latency 1, no occupancy, a destination), and a
+source in slot 1 also with that of slot 0. A source that hits sets the
+producer's bit in the row and is written ready with no mask, so only the row
+decides when it wakes. A tag has one producer at a time (interface document,
+section "Wake export"), so no other broadcast could wake such a source. Entry j drives one column to every row, which is low in
+the cycle of j's grant. An entry requests in the next cycle only if every bit
+of its row meets a low column or belongs to a producer that leaves the read
+stage unkilled in this cycle, and a row drops such a bit. A killed producer
+keeps its bit in the rows, so its consumers wait for its next grant, just as
+a cancel clears the ready bits that a cancelled broadcast had set.
+
+The loop then runs from the request flops through select, the OR of the four
+ports' grants, the column's wires and the row's AND-OR back into the request
+flop. The tag read, broadcast drive and compare of the tag form are off it.
+
+A consumer woken through its row takes no mask into its ready bits. Only one
+part of the producer's mask can still matter. A producer granted in cycle g
+was woken no later than g-1, so its mask holds bits of load broadcasts of g-1
+and earlier. Bits of g-3 and earlier have retired before g, and a bit of g-2,
+whose cancel comes in g, either masks the producer's own request or retires at
+the end of g. What is
+left are the bits of the load broadcast of g-1, whose cancel comes in g+1, the
+first cycle in which the consumer can request. The column therefore also
+carries, in the grant cycle, the producer's bits of g-1 for each load channel,
+and the row ORs them for one cycle into the entry's exposed bits (below). For
+example, a load broadcast in cycle b wakes A, A is granted
+in b+1 with latency 1, and its consumer B would request in b+2. A cancel in
+b+2 kills A in the read stage and masks B's request through the bit that B
+inherited, and B waits for A again because A keeps its bit in B's row.
+
+Three more details keep logic out of the loop. Each entry registers the
+terms of its request other than the cancel (every source ready, no producer
+waiting, valid, not in the read stage) from their next values, so the request
+is that flop ANDed with the cancel term. A cancel in cycle t can only hit the
+mask bits of the load broadcasts of t-2, so each entry also registers, for
+each load channel, whether its next mask holds that bit (its exposed bits),
+and the cancel reaches the request through one gate. And the request mask of
+the reservation is decoded in each entry from the port's registers and the
+entry's class, in parallel with the cancel term, so that no grant reaches it
+in the same cycle.
 
 Select takes, for each port, the oldest request among the entries bound to
 it. Age comes from a matrix of ``ENTRIES`` x ``ENTRIES`` bits of which only the
 lower triangle is stored (780 flops at 40 entries). A new entry is younger
-than every valid one, and slot 1 is younger than slot 0.
+than every valid one, and slot 1 is younger than slot 0. Each age bit is
+ANDed with whether the two entries share a port, so one select of 40 rows
+serves all four ports, and every entry's grant leaves it directly.
 
-Every source compares against all six broadcasts (four ports and two load
-channels), including the vector-length sources. A length written by a load,
+Every source compares against all six tag broadcasts (the four ports'
+delayed ones and the two load channels), including the vector-length
+sources. A length written by a load,
 such as a first-fault load, must wake its users, so a length source needs the
 load comparators too. Length tags are 4 bits, so this adds little.
 

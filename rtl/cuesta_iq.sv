@@ -118,7 +118,8 @@ module cuesta_iq
   logic [LOAD_CHANNELS-1:0][TAG_BITS-1:0]     load_bc_tag;
   logic [LOAD_CHANNELS-1:0][MASK_BITS-1:0]    load_bc_mask;
   logic [MASK_BITS-1:0]                       cancel_mask;
-  logic [CANCEL_COPIES-1:0][MASK_BITS-1:0]    request_cancel_mask;
+  logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel;
+  logic [2:0]                                 exposed_phase;
   logic [MASK_BITS-1:0]                       retire_mask;
 
   // array outputs
@@ -291,7 +292,8 @@ module cuesta_iq
     .bc_tag          (load_bc_tag),
     .bc_mask         (load_bc_mask),
     .cancel_mask     (cancel_mask),
-    .request_cancel_mask (request_cancel_mask),
+    .request_cancel  (request_cancel),
+    .exposed_phase   (exposed_phase),
     .retire_mask     (retire_mask),
     .busy            (load_busy)
   );
@@ -322,7 +324,8 @@ module cuesta_iq
     .load_bc_tag      (load_bc_tag),
     .load_bc_mask     (load_bc_mask),
     .cancel_mask      (cancel_mask),
-    .request_cancel_mask (request_cancel_mask),
+    .request_cancel   (request_cancel),
+    .exposed_phase    (exposed_phase),
     .retire_mask      (retire_mask),
     .port_bc_valid    (port_bc_valid),
     .port_bc_kind     (port_bc_kind),

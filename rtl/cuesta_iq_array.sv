@@ -28,7 +28,8 @@ module cuesta_iq_array #(
   input  logic [1:0][7:0]       load_bc_tag,
   input  logic [1:0][5:0]       load_bc_mask,
   input  logic [5:0]            cancel_mask,
-  input  logic [cuesta_iq_pkg::CANCEL_COPIES-1:0][5:0] request_cancel_mask,
+  input  logic [cuesta_iq_pkg::CANCEL_COPIES-1:0][1:0] request_cancel,
+  input  logic [2:0]            exposed_phase,
   input  logic [5:0]            retire_mask,
 
   // port broadcasts
@@ -54,11 +55,13 @@ module cuesta_iq_array #(
   output logic                  busy
 );
 
-  // Each port selects the oldest of its own requests through the age matrix
-  // and reads the granted entry's destination through a one-hot AND-OR mux.
-  // The one-cycle loop runs from the ready flops through request, select,
-  // that read, the port's broadcast and the compare in every entry back to
-  // the ready flops. The read stage encodes the previous grant off the loop.
+  // Each port selects the oldest of its own requests through the age matrix.
+  // A latency-1 grant wakes its consumers through their producer rows, which
+  // allocation fills from a compare of the new sources with the queued
+  // destinations, so the one-cycle loop runs from the request flops through
+  // select and the grant's column to the request flops. Broadcasts of other
+  // latencies and of loads come from registers and are compared by tag. The
+  // read stage encodes the previous grant off the loop.
 
   import cuesta_iq_pkg::PORTS;
   import cuesta_iq_pkg::LOAD_CHANNELS;
@@ -70,12 +73,12 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] in_read;
   logic [ENTRIES-1:0] request;
+  logic [ENTRIES-1:0] leaving;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0][3:0] port;
   logic [ENTRIES-1:0][1:0] latency;
   logic [ENTRIES-1:0][3:0] occupancy;
   logic [ENTRIES-1:0] broadcast_now;
-  logic [ENTRIES-1:0][2:0] now_kind;
   logic [ENTRIES-1:0] dest_valid;
   logic [ENTRIES-1:0][1:0] dest_kind;
   logic [ENTRIES-1:0][7:0] dest_tag;
@@ -88,10 +91,9 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0] bank;
 
   // port schedule outputs
-  logic [3:0][4:0] blocked_next;
+  logic [3:0][4:0] port_blocked;
   logic [3:0] guard;
   logic [3:0] port_kill;
-  logic [3:0] port_speculative;
   logic [3:0] port_busy;
 
   // all six broadcasts, kind decoded
@@ -101,21 +103,22 @@ module cuesta_iq_array #(
   logic [5:0] bc_predicate;
   logic [5:0] bc_length;
 
-  // The ports' broadcasts reach the entries as the OR of the latency-1
-  // grant's own fields and the delay line's, each kind decoded and zero when
-  // idle, so the wakeup loop has no select or kind decode after the grant
-  // read. The ports' own outputs keep the muxed form.
-  logic [3:0][2:0] fast_kind;
-  logic [3:0][7:0] fast_tag;
-  logic [3:0][5:0] fast_mask;
+  // The entries compare only the ports' delayed broadcasts, kind decoded and
+  // zero when idle. A latency-1 grant reaches its consumers through their
+  // producer rows instead, and the ports' own outputs keep the muxed form.
+  // A delayed broadcast comes at least one cycle after its grant, when the
+  // last live bits of the grant's mask retire, so it sets no mask.
+  logic [3:0][2:0] late_kind;
+  logic [3:0][7:0] late_tag;
+  logic [3:0][5:0] late_mask;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      bc_tag[p] = fast_tag[p];
-      bc_mask[p] = fast_mask[p] & ~retire_mask;
-      bc_segment[p] = fast_kind[p][0];
-      bc_predicate[p] = fast_kind[p][1];
-      bc_length[p] = fast_kind[p][2];
+      bc_tag[p] = late_tag[p];
+      bc_mask[p] = '0;
+      bc_segment[p] = late_kind[p][0];
+      bc_predicate[p] = late_kind[p][1];
+      bc_length[p] = late_kind[p][2];
     end
     for (int c = 0; c < LOAD_CHANNELS; c++) begin
       bc_tag[PORTS+c] = load_bc_tag[c];
@@ -132,7 +135,7 @@ module cuesta_iq_array #(
 
   // Ready bits that are set with an empty mask may take a mask from a later
   // broadcast of the same tag, so the ready-bit gates of settled entries open
-  // whenever any broadcast of the cycle can carry a mask.
+  // whenever a load broadcast of the cycle carries a mask.
   logic load_speculative;
   logic speculative;
 
@@ -143,7 +146,7 @@ module cuesta_iq_array #(
     end
   end
 
-  assign speculative = load_speculative || (|port_speculative) || (|(valid & live));
+  assign speculative = load_speculative || (|(valid & live));
 
   // allocation decode
   logic [ENTRIES-1:0][1:0] allocate_slot;
@@ -170,6 +173,75 @@ module cuesta_iq_array #(
     end
   end
 
+  // Producer compare. A waiting source whose producer is a queued latency-1
+  // micro-op with a destination, or the latency-1 micro-op of slot 0 in the
+  // same cycle, takes that producer's column in its entry's row and is
+  // written ready, so that only the row holds it back. A producer that
+  // leaves the read stage now has broadcast already, and the history match
+  // covers it.
+  logic [1:0][4:0][ENTRIES-1:0] producer_match;
+  logic [4:0] pair_match;
+  logic pair_now;
+  logic [1:0][ENTRIES-1:0] alloc_producers;
+  logic [1:0][4:0] fast_source;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_producer
+    logic now;
+    logic segment;
+    logic predicate;
+    logic length;
+
+    assign now = valid[e] && broadcast_now[e] && !leaving[e];
+    assign segment = now && (dest_kind[e] == KIND_SEGMENT);
+    assign predicate = now && (dest_kind[e] == KIND_PREDICATE);
+    assign length = now && (dest_kind[e] == KIND_LENGTH);
+
+    for (genvar b = 0; b < 2; b++) begin : g_slot
+      for (genvar s = 0; s < 3; s++) begin : g_segment
+        assign producer_match[b][s][e] = alloc_src_valid[b][s] && segment && (dest_tag[e] == alloc_seg_tag[b][s]);
+      end
+      assign producer_match[b][3][e] = alloc_src_valid[b][3] && predicate && (dest_tag[e][5:0] == alloc_pred_tag[b]);
+      assign producer_match[b][4][e] = alloc_src_valid[b][4] && length && (dest_tag[e][3:0] == alloc_vl_tag[b]);
+    end
+
+    assign alloc_producers[0][e] = |{producer_match[0][4][e], producer_match[0][3][e], producer_match[0][2][e], producer_match[0][1][e], producer_match[0][0][e]};
+    assign alloc_producers[1][e] = |{producer_match[1][4][e], producer_match[1][3][e], producer_match[1][2][e], producer_match[1][1][e], producer_match[1][0][e]} || (allocate_slot[e][0] && (|pair_match));
+  end
+
+  assign pair_now = alloc_valid[0] && alloc_dest_valid[0] && (alloc_occupancy[0] == 4'd0) && (alloc_latency[0] == 2'd0);
+
+  for (genvar s = 0; s < 3; s++) begin : g_pair_segment
+    assign pair_match[s] = alloc_src_valid[1][s] && pair_now && (alloc_dest_kind[0] == KIND_SEGMENT) && (alloc_dest_tag[0] == alloc_seg_tag[1][s]);
+  end
+  assign pair_match[3] = alloc_src_valid[1][3] && pair_now && (alloc_dest_kind[0] == KIND_PREDICATE) && (alloc_dest_tag[0][5:0] == alloc_pred_tag[1]);
+  assign pair_match[4] = alloc_src_valid[1][4] && pair_now && (alloc_dest_kind[0] == KIND_LENGTH) && (alloc_dest_tag[0][3:0] == alloc_vl_tag[1]);
+
+  for (genvar s = 0; s < 5; s++) begin : g_fast_source
+    assign fast_source[0][s] = |producer_match[0][s];
+    assign fast_source[1][s] = (|producer_match[1][s]) || pair_match[s];
+  end
+
+  // Incoming sources as the entries take them. A source held by its row
+  // keeps its compare and its mask, which the history leaves empty for it
+  // because its producer's broadcasts were all cancelled or have retired.
+  // The producer compare is not gated by the history match, which waits for
+  // the cancel, because a source whose producer is still queued can never
+  // arrive ready with an empty mask.
+  logic [1:0][4:0] entry_ready;
+
+  for (genvar b = 0; b < 2; b++) begin : g_entry_source
+    for (genvar s = 0; s < 5; s++) begin : g_source
+      assign entry_ready[b][s] = alloc_ready[b][s] || fast_source[b][s];
+
+      always_ff @(posedge clk) begin
+        if (!reset) begin
+          assert (!(alloc_valid[b] && fast_source[b][s] && (|alloc_mask[b][s])));
+          assert (!(alloc_valid[b] && fast_source[b][s] && !alloc_compare[b][s]));
+        end
+      end
+    end
+  end
+
   // Tags and enables seen by each entry's comparators, the incoming ones in
   // the allocation cycle. They are chosen here rather than in the entry so
   // that the entry's mapping sees them as early inputs and keeps its
@@ -189,11 +261,29 @@ module cuesta_iq_array #(
     assign compare_enable[e] = (alloc_compare[0] & {5{allocate_slot[e][0]}}) | (alloc_compare[1] & {5{allocate_slot[e][1]}}) | (src_valid[e] & {5{hold}});
   end
 
-  // entries
+  // Producer columns. A column stops its consumers waiting in the cycle of
+  // the producer's grant, and the rows drop it as the producer leaves the
+  // read stage unkilled. In the grant cycle it also passes on the mask bits
+  // whose cancel comes in the next cycle.
   logic [ENTRIES-1:0] entry_grant;
+  logic [ENTRIES-1:0] producer_pending;
+  logic [ENTRIES-1:0] producer_keep;
+  logic [1:0][ENTRIES-1:0] producer_shadow;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_column
+    assign producer_pending[e] = !entry_grant[e];
+    assign producer_keep[e] = !leaving[e] && !reset;
+    for (genvar c = 0; c < LOAD_CHANNELS; c++) begin : g_channel
+      assign producer_shadow[c][e] = entry_grant[e] && broadcast_now[e] && (|(dependence[e][3*c +: 3] & ~retire_mask[3*c +: 3]));
+    end
+  end
+
+  // entries
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    cuesta_iq_entry u_entry (
+    cuesta_iq_entry #(
+      .ENTRIES (ENTRIES)
+    ) u_entry (
       .clk              (clk),
       .reset            (reset),
       .scan_en          (scan_en),
@@ -209,29 +299,34 @@ module cuesta_iq_array #(
       .compare_pred_tag (compare_pred_tag[e]),
       .compare_vl_tag   (compare_vl_tag[e]),
       .compare_enable   (compare_enable[e]),
-      .alloc_ready      (alloc_ready),
+      .alloc_ready      (entry_ready),
       .alloc_mask       (alloc_mask),
+      .alloc_producers  (alloc_producers),
       .bc_segment       (bc_segment),
       .bc_predicate     (bc_predicate),
       .bc_length        (bc_length),
       .bc_tag           (bc_tag),
       .bc_mask          (bc_mask),
       .cancel_mask      (cancel_mask),
-      .request_cancel_mask (request_cancel_mask[e * cuesta_iq_pkg::CANCEL_COPIES / ENTRIES]),
+      .request_cancel   (request_cancel[e * cuesta_iq_pkg::CANCEL_COPIES / ENTRIES]),
+      .exposed_phase    (exposed_phase),
       .retire_mask      (retire_mask),
       .speculative      (speculative),
-      .blocked_next     (blocked_next),
+      .port_blocked     (port_blocked),
       .grant            (entry_grant[e]),
       .port_kill        (port_kill),
+      .producer_pending (producer_pending),
+      .producer_keep    (producer_keep),
+      .producer_shadow  (producer_shadow),
       .valid            (valid[e]),
       .in_read          (in_read[e]),
       .request          (request[e]),
+      .leaving          (leaving[e]),
       .blocked          (blocked[e]),
       .port             (port[e]),
       .latency          (latency[e]),
       .occupancy        (occupancy[e]),
       .broadcast_now    (broadcast_now[e]),
-      .now_kind         (now_kind[e]),
       .dest_valid       (dest_valid[e]),
       .dest_kind        (dest_kind[e]),
       .dest_tag         (dest_tag[e]),
@@ -270,23 +365,46 @@ module cuesta_iq_array #(
     assign read_field[e] = {bank[e], src_valid[e], seg_tag[e], pred_tag[e], vl_tag[e]};
   end
 
-  // select, grant read and schedule per port
-  logic [3:0][ENTRIES-1:0] grant;
+  // Select. An entry competes only with the older entries of its own port,
+  // so one matrix serves all four ports and each entry's grant comes out of
+  // it directly, one-hot within each port. A guarded port offers its masked
+  // requests as well, so the oldest one holds back every younger grant on
+  // the port until it can go itself.
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_on_port;
+  logic [ENTRIES-1:0] candidate;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
+    assign candidate[e] = request[e] && ((|(guard & port[e])) || !blocked[e]);
+    assign older_on_port[e][e] = 1'b0;
+    for (genvar k = 0; k < e; k++) begin : g_pair
+      logic same;
+
+      assign same = |(port[e] & port[k]);
+      assign older_on_port[e][k] = older_than[e][k] && same;
+      assign older_on_port[k][e] = older_than[k][e] && same;
+    end
+  end
+
+  cuesta_iq_select #(
+    .ENTRIES (ENTRIES)
+  ) u_select (
+    .request    (candidate),
+    .eligible   (~blocked),
+    .older_than (older_on_port),
+    .grant      (entry_grant)
+  );
+
+  // grant read and schedule per port
   logic [3:0] stage_valid;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [ENTRIES-1:0] on_port;
     logic [ENTRIES-1:0] port_request;
-    logic [ENTRIES-1:0] candidate;
     logic [ENTRIES-1:0] port_grant;
     logic [ENTRIES-1:0] reading;
     logic any_request;
     logic masked_request;
     logic [GRANT_BITS-1:0] granted;
-    logic [2:0] now_kind_read;
-    logic [2:0] late_kind;
-    logic [7:0] late_tag;
-    logic [5:0] late_mask;
     logic [READ_BITS-1:0] read;
     logic [5:0] index;
 
@@ -294,44 +412,25 @@ module cuesta_iq_array #(
       assign on_port[e] = port[e][p];
     end
 
-    // A guarded port offers its masked requests to select as well, so the
-    // oldest one holds back every younger grant until it can go itself.
     assign port_request = request & on_port;
-    assign candidate = port_request & ({ENTRIES{guard[p]}} | ~blocked);
     assign any_request = |port_request;
     assign masked_request = |(port_request & blocked);
-
-    cuesta_iq_select #(
-      .ENTRIES (ENTRIES)
-    ) u_select (
-      .request    (candidate),
-      .eligible   (~blocked),
-      .older_than (older_than),
-      .grant      (port_grant)
-    );
-
-    assign grant[p] = port_grant;
+    assign port_grant = entry_grant & on_port;
 
     always_comb begin
       granted = '0;
-      now_kind_read = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         granted = granted | (grant_field[e] & {GRANT_BITS{port_grant[e]}});
-        now_kind_read = now_kind_read | (now_kind[e] & {3{port_grant[e]}});
       end
     end
 
-    // The tag and mask come from the grant's fields, gated by its broadcast
-    // bit after the read, so that each grant bit loads one read of them.
-    assign fast_kind[p] = now_kind_read | late_kind;
-    assign fast_tag[p] = (granted[13:6] & {8{granted[17]}}) | late_tag;
-    assign fast_mask[p] = (granted[5:0] & {6{granted[17]}}) | late_mask;
-
     // The reservation masks a latency-1 request whenever the delay line or
-    // the occupancy broadcasts in its cycle, so the OR above never merges two.
+    // the occupancy broadcasts in its cycle, so the consumers woken through
+    // their rows never also see a delayed broadcast of the port.
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (!((|now_kind_read) && (|late_kind)));
+        assert (!(granted[17] && (|late_kind[p])));
+        assert ((late_mask[p] & ~retire_mask) == '0);
       end
     end
 
@@ -351,21 +450,20 @@ module cuesta_iq_array #(
       .grant_mask          (granted[5:0]),
       .cancel_mask         (cancel_mask),
       .retire_mask         (retire_mask),
-      .blocked_next        (blocked_next[p]),
+      .blocked             (port_blocked[p]),
       .guard               (guard[p]),
       .bc_valid            (port_bc_valid[p]),
       .bc_kind             (port_bc_kind[p]),
       .bc_tag              (port_bc_tag[p]),
       .bc_mask             (port_bc_mask[p]),
-      .late_kind           (late_kind),
-      .late_tag            (late_tag),
-      .late_mask           (late_mask),
+      .late_kind           (late_kind[p]),
+      .late_tag            (late_tag[p]),
+      .late_mask           (late_mask[p]),
       .kill                (port_kill[p]),
       .read_valid          (stage_valid[p]),
       .read_dest_valid     (read_dest_valid[p]),
       .read_dest_kind      (read_dest_kind[p]),
       .read_dest_tag       (read_dest_tag[p]),
-      .speculative         (port_speculative[p]),
       .busy                (port_busy[p])
     );
 
@@ -392,7 +490,6 @@ module cuesta_iq_array #(
     assign read_vl_tag[p] = read[3:0];
   end
 
-  assign entry_grant = grant[0] | grant[1] | grant[2] | grant[3];
 
   assign entry_valid = valid;
   assign busy = (|valid) || (|port_busy);

@@ -1,11 +1,11 @@
-// One copy of the cancel register
-module cuesta_iq_cancel_copy
-  import cuesta_iq_pkg::*;
-(
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic [MASK_BITS-1:0]    cancel_next,
-  output logic [MASK_BITS-1:0]    cancel_mask
+// One copy of a cancel register
+module cuesta_iq_cancel_copy #(
+  parameter int WIDTH = 6
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] cancel_next,
+  output logic [WIDTH-1:0] cancel_mask
 );
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
-// One issue-queue entry: fields, ready bits, wakeup compare and request
-module cuesta_iq_entry (
+// One issue-queue entry: fields, ready bits, wakeup compare, producer row and request
+module cuesta_iq_entry #(
+  parameter int ENTRIES = 48
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -19,6 +21,7 @@ module cuesta_iq_entry (
   input  logic [4:0]            compare_enable,
   input  logic [1:0][4:0]       alloc_ready,
   input  logic [1:0][4:0][5:0]  alloc_mask,
+  input  logic [1:0][ENTRIES-1:0] alloc_producers,
 
   // broadcasts, kind decoded, masks already retired
   input  logic [5:0]            bc_segment,
@@ -27,24 +30,30 @@ module cuesta_iq_entry (
   input  logic [5:0][7:0]       bc_tag,
   input  logic [5:0][5:0]       bc_mask,
   input  logic [5:0]            cancel_mask,
-  input  logic [5:0]            request_cancel_mask,
+  input  logic [1:0]            request_cancel,
+  input  logic [2:0]            exposed_phase,
   input  logic [5:0]            retire_mask,
   input  logic                  speculative,
 
   // select and read stage
-  input  logic [3:0][4:0]       blocked_next,
+  input  logic [3:0][4:0]       port_blocked,
   input  logic                  grant,
   input  logic [3:0]            port_kill,
+
+  // latency-1 producers, one column per entry
+  input  logic [ENTRIES-1:0]    producer_pending,
+  input  logic [ENTRIES-1:0]    producer_keep,
+  input  logic [1:0][ENTRIES-1:0] producer_shadow,
 
   output logic                  valid,
   output logic                  in_read,
   output logic                  request,
+  output logic                  leaving,
   output logic                  blocked,
   output logic [3:0]            port,
   output logic [1:0]            latency,
   output logic [3:0]            occupancy,
   output logic                  broadcast_now,
-  output logic [2:0]            now_kind,
   output logic                  dest_valid,
   output logic [1:0]            dest_kind,
   output logic [7:0]            dest_tag,
@@ -190,6 +199,13 @@ module cuesta_iq_entry (
   assign live = |dependence_q;
   assign ready_enable = allocate || (valid && (!(&ready) || live || speculative));
 
+  // Mask bits that a cancel in the next cycle can hit, one for each load
+  // channel, so that the cancel reaches the request through one gate. A
+  // producer passes bits on only while its own mask is live, and then the
+  // array's speculative term holds this gate open.
+  logic [1:0] exposed_next;
+  logic [1:0] exposed;
+
   cuesta_iq_clock_gate u_ready_gate (
     .clk         (clk),
     .enable      (ready_enable),
@@ -201,30 +217,65 @@ module cuesta_iq_entry (
     ready <= ready_next;
     mask <= mask_next;
     dependence_q <= dependence_next;
+    exposed <= exposed_next;
   end
 
   // port
   assign port = port_q;
 
-  // The request mask is registered here from the port's next schedule, so
-  // that select starts from flops alone rather than from the fanout of the
-  // port's masks to every entry.
-  logic [3:0] port_next;
-  logic [1:0] latency_next;
-  logic [3:0] occupancy_next;
-  logic [4:0] class_next;
+  // request mask from the ports' schedules
+  logic [4:0] class_now;
 
-  assign port_next = allocate ? write_port_decoded : port_q;
-  assign latency_next = allocate ? write_latency : latency_q;
-  assign occupancy_next = allocate ? write_occupancy : occupancy_q;
-  assign class_next[4] = occupancy_next != 4'd0;
+  assign class_now[4] = occupancy_q != 4'd0;
 
-  for (genvar l = 0; l < 4; l++) begin : g_class_next
-    assign class_next[l] = !class_next[4] && (latency_next == 2'(l));
+  for (genvar l = 0; l < 4; l++) begin : g_class
+    assign class_now[l] = !class_now[4] && (latency_q == 2'(l));
   end
 
+  assign blocked = |(class_now & ((port_blocked[0] & {5{port_q[0]}}) | (port_blocked[1] & {5{port_q[1]}}) | (port_blocked[2] & {5{port_q[2]}}) | (port_blocked[3] & {5{port_q[3]}})));
+
+  // Producer row. Bit j is set at allocation when a source waits for the
+  // latency-1 micro-op in entry j, and that source is then held ready in
+  // its own bit. The row is cleared column by column as the producers leave
+  // the read stage unkilled, and by reset.
+  logic producer_clk;
+  logic producer_enable;
+  logic [ENTRIES-1:0] producer_q;
+  logic [ENTRIES-1:0] producer_next;
+
+  // A granted entry's producers have all left by the time it leaves itself,
+  // so the row is already clear when the entry is allocated again and the
+  // new row is simply ORed in.
+  assign producer_next = (alloc_producers[0] & {ENTRIES{allocate_slot[0]}}) | (alloc_producers[1] & {ENTRIES{allocate_slot[1]}}) | (producer_q & producer_keep);
+  assign producer_enable = reset || allocate || (valid && (|producer_q));
+
+  cuesta_iq_clock_gate u_producer_gate (
+    .clk         (clk),
+    .enable      (producer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (producer_clk)
+  );
+
   always_ff @(posedge clk) begin
-    blocked <= |(class_next & ((blocked_next[0] & {5{port_next[0]}}) | (blocked_next[1] & {5{port_next[1]}}) | (blocked_next[2] & {5{port_next[2]}}) | (blocked_next[3] & {5{port_next[3]}})));
+    if (!reset) begin
+      assert (!allocate || (producer_q == '0));
+    end
+  end
+
+  // A producer granted now passes on its mask bits of the load broadcast of
+  // the cycle before, for one cycle only, since every other bit has retired
+  // by the time this entry can request. They join the exposed bits.
+  logic waiting;
+  logic [1:0] inherited_next;
+
+  assign waiting = |(producer_next & producer_pending);
+  assign inherited_next[0] = |(producer_next & producer_shadow[0]);
+  assign inherited_next[1] = |(producer_next & producer_shadow[1]);
+  assign exposed_next[0] = (|(dependence_next[2:0] & exposed_phase)) || inherited_next[0];
+  assign exposed_next[1] = (|(dependence_next[5:3] & exposed_phase)) || inherited_next[1];
+
+  always_ff @(posedge producer_clk) begin
+    producer_q <= producer_next;
   end
 
   // state and request
@@ -234,6 +285,7 @@ module cuesta_iq_entry (
 
   assign free = in_read && !(|(port_kill & port));
   assign valid_next = allocate || (valid && !free);
+  assign leaving = free;
 
   // The request's terms other than the cancel are registered from their
   // next values, so the loop starts at one flop and the cancel gates. This
@@ -248,22 +300,16 @@ module cuesta_iq_entry (
     end else begin
       valid <= valid_next;
       in_read <= grant;
-      standing <= valid_next && !grant && (&ready_next);
+      standing <= valid_next && !grant && (&ready_next) && !waiting;
     end
   end
 
-  assign request = standing && !(|(dependence_q & request_cancel_mask));
+  assign request = standing && !(|(exposed & request_cancel));
 
   // fields out
   assign latency = latency_q;
   assign occupancy = occupancy_q;
   assign broadcast_now = dest_valid_q && (occupancy_q == 4'd0) && (latency_q == 2'd0);
-
-  // Kind as broadcast in the grant cycle, decoded and zero unless it
-  // broadcasts then, so that the ports' reads need no decode.
-  assign now_kind[0] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_SEGMENT);
-  assign now_kind[1] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_PREDICATE);
-  assign now_kind[2] = broadcast_now && (dest_kind_q == cuesta_iq_pkg::KIND_LENGTH);
   assign dest_valid = dest_valid_q;
   assign dest_kind = dest_kind_q;
   assign dest_tag = dest_tag_q;

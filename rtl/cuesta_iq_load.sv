@@ -23,7 +23,8 @@ module cuesta_iq_load
   output logic [LOAD_CHANNELS-1:0][TAG_BITS-1:0] bc_tag,
   output logic [LOAD_CHANNELS-1:0][MASK_BITS-1:0] bc_mask,
   output logic [MASK_BITS-1:0]                cancel_mask,
-  output logic [CANCEL_COPIES-1:0][MASK_BITS-1:0] request_cancel_mask,
+  output logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel,
+  output logic [2:0]                          exposed_phase,
   output logic [MASK_BITS-1:0]                retire_mask,
   output logic                                busy
 );
@@ -65,6 +66,10 @@ module cuesta_iq_load
   assign retire_phase = {phase[1], phase[0], phase[2]};
   assign cancel_phase = {phase[0], phase[2], phase[1]};
 
+  // The bits that a cancel of the next cycle can hit are those of the
+  // previous cycle's broadcasts, so the entries take them from this phase.
+  assign exposed_phase = cancel_phase;
+
   always_comb begin
     for (int c = 0; c < LOAD_CHANNELS; c++) begin
       retire_mask[3*c +: 3] = retire_phase;
@@ -73,9 +78,11 @@ module cuesta_iq_load
 
   // Every entry's request is masked by the cancel in the loop's first gate,
   // and one register fanning out to all entries cost about 250 ps at
-  // placement. Each group of entries therefore reads its own copy. The
-  // copies are module instances so that synthesis, which maps modules one
-  // at a time, keeps them apart.
+  // placement. Each group of entries therefore reads its own copy, which
+  // holds the cancel of each channel alone, because the entries keep the
+  // mask bits that it can hit in flops of their own. The copies are module
+  // instances so that synthesis, which maps modules one at a time, keeps
+  // them apart.
   logic [MASK_BITS-1:0] cancel_next;
 
   always_comb begin
@@ -85,15 +92,19 @@ module cuesta_iq_load
   end
 
   for (genvar copy = 0; copy < CANCEL_COPIES; copy++) begin : g_cancel_copy
-    cuesta_iq_cancel_copy u_copy (
+    cuesta_iq_cancel_copy #(
+      .WIDTH (LOAD_CHANNELS)
+    ) u_copy (
       .clk         (clk),
       .reset       (reset),
-      .cancel_next (cancel_next),
-      .cancel_mask (request_cancel_mask[copy])
+      .cancel_next (load_cancel),
+      .cancel_mask (request_cancel[copy])
     );
   end
 
-  cuesta_iq_cancel_copy u_cancel (
+  cuesta_iq_cancel_copy #(
+    .WIDTH (MASK_BITS)
+  ) u_cancel (
     .clk         (clk),
     .reset       (reset),
     .cancel_next (cancel_next),

@@ -21,7 +21,7 @@ module cuesta_iq_port_schedule (
   input  logic [5:0]  cancel_mask,
   input  logic [5:0]  retire_mask,
 
-  output logic [4:0]  blocked_next,
+  output logic [4:0]  blocked,
   output logic        guard,
   output logic        bc_valid,
   output logic [1:0]  bc_kind,
@@ -35,7 +35,6 @@ module cuesta_iq_port_schedule (
   output logic        read_dest_valid,
   output logic [1:0]  read_dest_kind,
   output logic [7:0]  read_dest_tag,
-  output logic        speculative,
   output logic        busy
 );
 
@@ -43,7 +42,7 @@ module cuesta_iq_port_schedule (
   // grants of latency 2 to 4. A latency-1 grant broadcasts straight from the
   // grant in its own cycle, and an unpipelined grant keeps its broadcast in
   // the occupancy register until the last cycle of its occupancy. The
-  // request masks are registered in the entries, so a slot or occupancy
+  // request masks come from these registers alone, so a slot or occupancy
   // removed by a cancel still masks requests in the cancel cycle and is free
   // after it.
 
@@ -207,15 +206,12 @@ module cuesta_iq_port_schedule (
     end
   end
 
-  // request masks of the next cycle, registered in the entries
-  logic occupied_after;
-
-  assign occupied_after = !reset && (occupied_next != 4'd0);
-  assign blocked_next[0] = occupied_after || (!reset && reserved_next[0]);
-  assign blocked_next[1] = occupied_after || (!reset && reserved_next[1]);
-  assign blocked_next[2] = occupied_after || (!reset && reserved_next[2]);
-  assign blocked_next[3] = occupied_after;
-  assign blocked_next[4] = occupied_after || (!reset && (|reserved_next));
+  // request masks by class: latency 1 to 4, then unpipelined
+  assign blocked[0] = port_occupied || reserved[0];
+  assign blocked[1] = port_occupied || reserved[1];
+  assign blocked[2] = port_occupied || reserved[2];
+  assign blocked[3] = port_occupied;
+  assign blocked[4] = port_occupied || (|reserved);
 
   // leaf gate
   assign busy = (|reserved) || port_occupied || guard || (masked_count != 2'd0) || stage_valid;
@@ -262,7 +258,5 @@ module cuesta_iq_port_schedule (
       holder_mask <= holder_mask & ~retire_mask;
     end
   end
-
-  assign speculative = (reserved[0] && (|slot_mask[0])) || (holder_last && (|holder_mask));
 
 endmodule

@@ -1,4 +1,4 @@
-// Oldest request of one port, one-hot
+// Oldest request of each port, one-hot within a port
 module cuesta_iq_select #(
   parameter int ENTRIES = 48
 ) (
@@ -8,9 +8,10 @@ module cuesta_iq_select #(
   output logic [ENTRIES-1:0]                grant
 );
 
-  // The oldest request wins, and it is granted only when eligible. The grant
-  // stays one-hot and is never encoded here, because it drives the tag read
-  // of the wakeup loop directly.
+  // Bit [i][j] of older_than is set when entry j is older than entry i and
+  // on the same port. The oldest request wins, and it is granted only when
+  // eligible. The grant is never encoded here, because it drives the
+  // producer columns of the wakeup loop directly.
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
