@@ -346,11 +346,15 @@ Timing budget
 
 At SS the 1.176 ns period leaves about 1.03 ns for the loop after 35 ps of
 uncertainty, 5% derate on data and clock, 20 ps of skew and the scan flop's
-24 ps setup. With the kit's LVT figures the loop takes 76 ps clock-to-output,
-60 ps request, 240 ps age select, 40 ps grant buffering, 165 ps tag read,
-200 ps broadcast drive, 110 ps match and 80 ps OR and ready update, about
-970 ps. The broadcast drive is wire-bound (each tag bit reaches about 240
-comparator inputs across the array), so placement decides it.
+24 ps setup. With the kit's LVT figures the tag form of the loop would take
+76 ps clock-to-output, 60 ps request, 240 ps age select, 40 ps grant
+buffering, 165 ps tag read, 200 ps broadcast drive, 110 ps match and 80 ps OR
+and ready update, about 970 ps, and placed it took about 1.45 ns (run 013).
+With producer rows the tag read, match, OR and ready update give way to one
+AND-OR of 40 columns (about 100 ps) and the request flop's own gate (40 ps),
+so the loop is about 760 ps before wires. The column
+drive is wire-bound (each grant reaches all 40 rows across the array), so
+placement decides it.
 
 SLVT is limited to 25% of instances, about 12,500 cells. The select and
 compare logic alone is some 28,000 cells, so the loop cannot be SLVT

@@ -73,6 +73,8 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] in_read;
   logic [ENTRIES-1:0] request;
+  logic [ENTRIES-1:0] standing;
+  logic [ENTRIES-1:0] masked;
   logic [ENTRIES-1:0] leaving;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0][3:0] port;
@@ -156,11 +158,12 @@ module cuesta_iq_array #(
     assign allocate_slot[e][1] = alloc_valid[1] && (alloc_index[1] == 6'(e));
   end
 
-  // Incoming sources, per slot. A source that arrives ready with an empty
-  // mask was marked ready by rename or matched a final broadcast, so it is
-  // not compared and keeps no dependence. A source that is not valid is
-  // ready. The entry being written compares the rest against this cycle's
-  // broadcasts with its own comparators.
+  // Incoming sources, per slot. A source that is not valid is ready. The
+  // entry being written compares every valid source against this cycle's
+  // broadcasts with its own comparators, without waiting for the history
+  // match. A source that arrives ready with an empty mask (marked ready by
+  // rename, or matched a final broadcast) sees no broadcast of its tag
+  // before it leaves, so it keeps no dependence.
   logic [1:0][4:0] alloc_compare;
   logic [1:0][4:0] alloc_ready;
   logic [1:0][4:0][5:0] alloc_mask;
@@ -258,7 +261,7 @@ module cuesta_iq_array #(
     assign compare_seg_tag[e] = (alloc_seg_tag[0] & {24{allocate_slot[e][0]}}) | (alloc_seg_tag[1] & {24{allocate_slot[e][1]}}) | (seg_tag[e] & {24{hold}});
     assign compare_pred_tag[e] = (alloc_pred_tag[0] & {6{allocate_slot[e][0]}}) | (alloc_pred_tag[1] & {6{allocate_slot[e][1]}}) | (pred_tag[e] & {6{hold}});
     assign compare_vl_tag[e] = (alloc_vl_tag[0] & {4{allocate_slot[e][0]}}) | (alloc_vl_tag[1] & {4{allocate_slot[e][1]}}) | (vl_tag[e] & {4{hold}});
-    assign compare_enable[e] = (alloc_compare[0] & {5{allocate_slot[e][0]}}) | (alloc_compare[1] & {5{allocate_slot[e][1]}}) | (src_valid[e] & {5{hold}});
+    assign compare_enable[e] = (alloc_src_valid[0] & {5{allocate_slot[e][0]}}) | (alloc_src_valid[1] & {5{allocate_slot[e][1]}}) | (src_valid[e] & {5{hold}});
   end
 
   // Producer columns. A column stops its consumers waiting in the cycle of
@@ -321,6 +324,7 @@ module cuesta_iq_array #(
       .valid            (valid[e]),
       .in_read          (in_read[e]),
       .request          (request[e]),
+      .standing         (standing[e]),
       .leaving          (leaving[e]),
       .blocked          (blocked[e]),
       .port             (port[e]),
@@ -375,6 +379,7 @@ module cuesta_iq_array #(
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
     assign candidate[e] = request[e] && ((|(guard & port[e])) || !blocked[e]);
+    assign masked[e] = request[e] && blocked[e];
     assign older_on_port[e][e] = 1'b0;
     for (genvar k = 0; k < e; k++) begin : g_pair
       logic same;
@@ -399,7 +404,6 @@ module cuesta_iq_array #(
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [ENTRIES-1:0] on_port;
-    logic [ENTRIES-1:0] port_request;
     logic [ENTRIES-1:0] port_grant;
     logic [ENTRIES-1:0] reading;
     logic any_request;
@@ -412,9 +416,9 @@ module cuesta_iq_array #(
       assign on_port[e] = port[e][p];
     end
 
-    assign port_request = request & on_port;
-    assign any_request = |port_request;
-    assign masked_request = |(port_request & blocked);
+    // The schedule's gate opens for a request that a cancel masks too.
+    assign any_request = |(standing & on_port);
+    assign masked_request = |(masked & on_port);
     assign port_grant = entry_grant & on_port;
 
     always_comb begin

@@ -48,6 +48,7 @@ module cuesta_iq_entry #(
   output logic                  valid,
   output logic                  in_read,
   output logic                  request,
+  output logic                  standing,
   output logic                  leaving,
   output logic                  blocked,
   output logic [3:0]            port,
@@ -281,7 +282,6 @@ module cuesta_iq_entry #(
   // state and request
   logic free;
   logic valid_next;
-  logic standing;
 
   assign free = in_read && !(|(port_kill & port));
   assign valid_next = allocate || (valid && !free);
