@@ -148,10 +148,21 @@ them.
      - 82,082 placed
      - 11,259 placed
 
+   * - 014
+     - e6aed08
+     - detailed placement
+     - -191 (placement)
+     - -88 (placement)
+     - n/a
+     - n/a
+     - n/a
+     - 101,294 placed
+     - 13,813 placed
+
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
 ``005_place_40d.rst``, ``006_place_40e.rst``, ``007_route_40f.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
 ``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
-``012_route_40h.rst``, ``013_place_40i.rst``.
+``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``.
 Pictures are in ``images/``.
