@@ -102,7 +102,10 @@ decides when it wakes. A tag has one producer at a time (interface document,
 section "Wake export"), so no other broadcast could wake such a source. Entry j drives one column to every row, which is low in
 the cycle of j's grant. An entry requests in the next cycle only if every bit
 of its row meets a low column or belongs to a producer that leaves the read
-stage unkilled in this cycle, and a row drops such a bit. A killed producer
+stage unkilled in this cycle, and a row drops such a bit. The allocation
+compare includes producers in the read stage, and the new row drops one that
+leaves unkilled in the allocation cycle at once, because the history match
+already makes that source ready. A killed producer
 keeps its bit in the rows, so its consumers wait for its next grant, just as
 a cancel clears the ready bits that a cancelled broadcast had set.
 
@@ -132,9 +135,18 @@ is that flop ANDed with the cancel term. A cancel in cycle t can only hit the
 mask bits of the load broadcasts of t-2, so each entry also registers, for
 each load channel, whether its next mask holds that bit (its exposed bits),
 and the cancel reaches the request through one gate. And the request mask of
-the reservation is decoded in each entry from the port's registers and the
+the reservation is chosen in each entry from the port's registers and the
 entry's class, in parallel with the cancel term, so that no grant reaches it
-in the same cycle.
+in the same cycle. Each port registers that mask for every class from its
+next state, so the choice starts straight at a flop.
+
+The grant read takes from the granted entry its class, one-hot, and
+whether this cycle's cancel hits its mask, both formed in the entry before
+the grant arrives. The port then updates its reservation and occupancy and
+decides whether a latency-1 broadcast stands without a decode after the
+read, and the history takes the ports' broadcasts with the cancel already
+applied. The entries' cancel register drives every entry, so the ports' kill
+logic and the history each read a copy of their own.
 
 Select takes, for each port, the oldest request among the entries bound to
 it. Age comes from a matrix of ``ENTRIES`` x ``ENTRIES`` bits of which only the

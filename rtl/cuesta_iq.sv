@@ -118,6 +118,8 @@ module cuesta_iq
   logic [LOAD_CHANNELS-1:0][TAG_BITS-1:0]     load_bc_tag;
   logic [LOAD_CHANNELS-1:0][MASK_BITS-1:0]    load_bc_mask;
   logic [MASK_BITS-1:0]                       cancel_mask;
+  logic [MASK_BITS-1:0]                       port_cancel;
+  logic [MASK_BITS-1:0]                       history_cancel;
   logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel;
   logic [2:0]                                 exposed_phase;
   logic [MASK_BITS-1:0]                       retire_mask;
@@ -292,6 +294,8 @@ module cuesta_iq
     .bc_tag          (load_bc_tag),
     .bc_mask         (load_bc_mask),
     .cancel_mask     (cancel_mask),
+    .port_cancel     (port_cancel),
+    .history_cancel  (history_cancel),
     .request_cancel  (request_cancel),
     .exposed_phase   (exposed_phase),
     .retire_mask     (retire_mask),
@@ -324,6 +328,7 @@ module cuesta_iq
     .load_bc_tag      (load_bc_tag),
     .load_bc_mask     (load_bc_mask),
     .cancel_mask      (cancel_mask),
+    .port_cancel      (port_cancel),
     .request_cancel   (request_cancel),
     .exposed_phase    (exposed_phase),
     .retire_mask      (retire_mask),
@@ -361,7 +366,7 @@ module cuesta_iq
     .bc_kind     (bc_kind),
     .bc_tag      (bc_tag),
     .bc_mask     (bc_mask),
-    .cancel_mask (cancel_mask),
+    .cancel_mask (history_cancel),
     .retire_mask (retire_mask),
     .source_tag  (source_tag),
     .match_ready (history_ready),

@@ -28,6 +28,7 @@ module cuesta_iq_array #(
   input  logic [1:0][7:0]       load_bc_tag,
   input  logic [1:0][5:0]       load_bc_mask,
   input  logic [5:0]            cancel_mask,
+  input  logic [5:0]            port_cancel,
   input  logic [cuesta_iq_pkg::CANCEL_COPIES-1:0][1:0] request_cancel,
   input  logic [2:0]            exposed_phase,
   input  logic [5:0]            retire_mask,
@@ -78,7 +79,7 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0] leaving;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0][3:0] port;
-  logic [ENTRIES-1:0][1:0] latency;
+  logic [ENTRIES-1:0][4:0] issue_class;
   logic [ENTRIES-1:0][3:0] occupancy;
   logic [ENTRIES-1:0] broadcast_now;
   logic [ENTRIES-1:0] dest_valid;
@@ -86,6 +87,7 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0][7:0] dest_tag;
   logic [ENTRIES-1:0][5:0] dependence;
   logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] cancel_hit;
   logic [ENTRIES-1:0][4:0] src_valid;
   logic [ENTRIES-1:0][2:0][7:0] seg_tag;
   logic [ENTRIES-1:0][5:0] pred_tag;
@@ -181,7 +183,8 @@ module cuesta_iq_array #(
   // same cycle, takes that producer's column in its entry's row and is
   // written ready, so that only the row holds it back. A producer that
   // leaves the read stage now has broadcast already, and the history match
-  // covers it.
+  // covers it. Its column is dropped in the row itself, so that the cancel
+  // behind the read stage's kill never passes through this compare.
   logic [1:0][4:0][ENTRIES-1:0] producer_match;
   logic [4:0] pair_match;
   logic pair_now;
@@ -194,7 +197,7 @@ module cuesta_iq_array #(
     logic predicate;
     logic length;
 
-    assign now = valid[e] && broadcast_now[e] && !leaving[e];
+    assign now = valid[e] && broadcast_now[e];
     assign segment = now && (dest_kind[e] == KIND_SEGMENT);
     assign predicate = now && (dest_kind[e] == KIND_PREDICATE);
     assign length = now && (dest_kind[e] == KIND_LENGTH);
@@ -231,15 +234,17 @@ module cuesta_iq_array #(
   // the cancel, because a source whose producer is still queued can never
   // arrive ready with an empty mask.
   logic [1:0][4:0] entry_ready;
+  logic [1:0][4:0] held_source;
 
   for (genvar b = 0; b < 2; b++) begin : g_entry_source
     for (genvar s = 0; s < 5; s++) begin : g_source
       assign entry_ready[b][s] = alloc_ready[b][s] || fast_source[b][s];
+      assign held_source[b][s] = (|(producer_match[b][s] & ~leaving)) || (b == 1 && pair_match[s]);
 
       always_ff @(posedge clk) begin
         if (!reset) begin
-          assert (!(alloc_valid[b] && fast_source[b][s] && (|alloc_mask[b][s])));
-          assert (!(alloc_valid[b] && fast_source[b][s] && !alloc_compare[b][s]));
+          assert (!(alloc_valid[b] && held_source[b][s] && (|alloc_mask[b][s])));
+          assert (!(alloc_valid[b] && held_source[b][s] && !alloc_compare[b][s]));
         end
       end
     end
@@ -328,7 +333,7 @@ module cuesta_iq_array #(
       .leaving          (leaving[e]),
       .blocked          (blocked[e]),
       .port             (port[e]),
-      .latency          (latency[e]),
+      .issue_class      (issue_class[e]),
       .occupancy        (occupancy[e]),
       .broadcast_now    (broadcast_now[e]),
       .dest_valid       (dest_valid[e]),
@@ -336,6 +341,7 @@ module cuesta_iq_array #(
       .dest_tag         (dest_tag[e]),
       .dependence       (dependence[e]),
       .live             (live[e]),
+      .cancel_hit       (cancel_hit[e]),
       .src_valid        (src_valid[e]),
       .seg_tag          (seg_tag[e]),
       .pred_tag         (pred_tag[e]),
@@ -358,14 +364,14 @@ module cuesta_iq_array #(
   );
 
   // fields read through a one-hot vector
-  localparam int GRANT_BITS = 24;
+  localparam int GRANT_BITS = 28;
   localparam int READ_BITS = 40;
 
   logic [ENTRIES-1:0][GRANT_BITS-1:0] grant_field;
   logic [ENTRIES-1:0][READ_BITS-1:0] read_field;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_field
-    assign grant_field[e] = {latency[e], occupancy[e], broadcast_now[e], dest_valid[e], dest_kind[e], dest_tag[e], dependence[e]};
+    assign grant_field[e] = {issue_class[e], occupancy[e], cancel_hit[e], broadcast_now[e], dest_valid[e], dest_kind[e], dest_tag[e], dependence[e]};
     assign read_field[e] = {bank[e], src_valid[e], seg_tag[e], pred_tag[e], vl_tag[e]};
   end
 
@@ -445,14 +451,15 @@ module cuesta_iq_array #(
       .any_request         (any_request),
       .masked_request      (masked_request),
       .grant_valid         (|port_grant),
-      .grant_latency       (granted[23:22]),
-      .grant_occupancy     (granted[21:18]),
+      .grant_class         (granted[27:23]),
+      .grant_occupancy     (granted[22:19]),
+      .grant_cancelled     (granted[18]),
       .grant_broadcast_now (granted[17]),
       .grant_dest_valid    (granted[16]),
       .grant_kind          (granted[15:14]),
       .grant_tag           (granted[13:6]),
       .grant_mask          (granted[5:0]),
-      .cancel_mask         (cancel_mask),
+      .cancel_mask         (port_cancel),
       .retire_mask         (retire_mask),
       .blocked             (port_blocked[p]),
       .guard               (guard[p]),

@@ -52,7 +52,7 @@ module cuesta_iq_entry #(
   output logic                  leaving,
   output logic                  blocked,
   output logic [3:0]            port,
-  output logic [1:0]            latency,
+  output logic [4:0]            issue_class,
   output logic [3:0]            occupancy,
   output logic                  broadcast_now,
   output logic                  dest_valid,
@@ -60,6 +60,7 @@ module cuesta_iq_entry #(
   output logic [7:0]            dest_tag,
   output logic [5:0]            dependence,
   output logic                  live,
+  output logic                  cancel_hit,
   output logic [4:0]            src_valid,
   output logic [2:0][7:0]       seg_tag,
   output logic [5:0]            pred_tag,
@@ -198,6 +199,7 @@ module cuesta_iq_entry #(
 
   assign dependence = dependence_q;
   assign live = |dependence_q;
+  assign cancel_hit = |(dependence_q & cancel_mask);
   assign ready_enable = allocate || (valid && (!(&ready) || live || speculative));
 
   // Mask bits that a cancel in the next cycle can hit, one for each load
@@ -246,8 +248,9 @@ module cuesta_iq_entry #(
 
   // A granted entry's producers have all left by the time it leaves itself,
   // so the row is already clear when the entry is allocated again and the
-  // new row is simply ORed in.
-  assign producer_next = (alloc_producers[0] & {ENTRIES{allocate_slot[0]}}) | (alloc_producers[1] & {ENTRIES{allocate_slot[1]}}) | (producer_q & producer_keep);
+  // new row is simply ORed in. The new row is cleared like the old one, so
+  // a producer that leaves in the allocation cycle never sets its bit.
+  assign producer_next = ((alloc_producers[0] & {ENTRIES{allocate_slot[0]}}) | (alloc_producers[1] & {ENTRIES{allocate_slot[1]}}) | producer_q) & producer_keep;
   assign producer_enable = reset || allocate || (valid && (|producer_q));
 
   cuesta_iq_clock_gate u_producer_gate (
@@ -307,7 +310,7 @@ module cuesta_iq_entry #(
   assign request = standing && !(|(exposed & request_cancel));
 
   // fields out
-  assign latency = latency_q;
+  assign issue_class = class_now;
   assign occupancy = occupancy_q;
   assign broadcast_now = dest_valid_q && (occupancy_q == 4'd0) && (latency_q == 2'd0);
   assign dest_valid = dest_valid_q;

@@ -69,9 +69,15 @@ module cuesta_iq_history
     .gated_clk   (history_clk)
   );
 
-  // broadcasts still standing after this cycle's cancel
+  // Broadcasts still standing after this cycle's cancel. A port's broadcast
+  // arrives with the cancel applied, because its grant reads whether the
+  // cancel hits the granted entry's mask, and only a load's is checked here.
   for (genvar i = 0; i < BROADCASTS; i++) begin : g_broadcast
-    assign standing[i] = bc_valid[i] & ~|(bc_mask[i] & cancel_mask);
+    if (i < PORTS) begin : g_port
+      assign standing[i] = bc_valid[i];
+    end else begin : g_load
+      assign standing[i] = bc_valid[i] & ~|(bc_mask[i] & cancel_mask);
+    end
     for (genvar d = 0; d < DEPTH; d++) begin : g_age
       if (d < MASKED_DEPTH) begin : g_masked
         assign held_standing[d][i] = held_valid[d][i] & ~|(held_mask[d][i] & cancel_mask);

@@ -23,6 +23,8 @@ module cuesta_iq_load
   output logic [LOAD_CHANNELS-1:0][TAG_BITS-1:0] bc_tag,
   output logic [LOAD_CHANNELS-1:0][MASK_BITS-1:0] bc_mask,
   output logic [MASK_BITS-1:0]                cancel_mask,
+  output logic [MASK_BITS-1:0]                port_cancel,
+  output logic [MASK_BITS-1:0]                history_cancel,
   output logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel,
   output logic [2:0]                          exposed_phase,
   output logic [MASK_BITS-1:0]                retire_mask,
@@ -109,6 +111,27 @@ module cuesta_iq_load
     .reset       (reset),
     .cancel_next (cancel_next),
     .cancel_mask (cancel_mask)
+  );
+
+  // The ports' read stages and the history take copies of their own, so
+  // that the kill and the history's cancel start at a local flop rather
+  // than at the end of the entries' wide tree.
+  cuesta_iq_cancel_copy #(
+    .WIDTH (MASK_BITS)
+  ) u_port_cancel (
+    .clk         (clk),
+    .reset       (reset),
+    .cancel_next (cancel_next),
+    .cancel_mask (port_cancel)
+  );
+
+  cuesta_iq_cancel_copy #(
+    .WIDTH (MASK_BITS)
+  ) u_history_cancel (
+    .clk         (clk),
+    .reset       (reset),
+    .cancel_next (cancel_next),
+    .cancel_mask (history_cancel)
   );
 
   always_comb begin

@@ -10,9 +10,10 @@ module cuesta_iq_port_schedule (
 
   // the grant of this cycle, read through the one-hot grant
   input  logic        grant_valid,
-  input  logic [1:0]  grant_latency,
+  input  logic [4:0]  grant_class,
   input  logic [3:0]  grant_occupancy,
   input  logic        grant_broadcast_now,
+  input  logic        grant_cancelled,
   input  logic        grant_dest_valid,
   input  logic [1:0]  grant_kind,
   input  logic [7:0]  grant_tag,
@@ -76,16 +77,8 @@ module cuesta_iq_port_schedule (
   logic [1:0] stage_kind;
   logic [7:0] stage_tag;
 
-  // class of the grant
-  logic grant_unpipelined;
-  logic [4:0] grant_class;
-
-  assign grant_unpipelined = grant_occupancy != 4'd0;
-  assign grant_class[4] = grant_unpipelined;
-
-  for (genvar l = 0; l < 4; l++) begin : g_class
-    assign grant_class[l] = !grant_unpipelined && (grant_latency == 2'(l));
-  end
+  // The grant's class comes one-hot from the entry, latency 1 to 4 and then
+  // unpipelined, and is zero without a grant.
 
   // removal by cancel
   always_comb begin
@@ -102,9 +95,9 @@ module cuesta_iq_port_schedule (
   assign read_dest_kind = stage_kind;
   assign read_dest_tag = stage_tag;
 
+  // occupancy and request masks, registered
   logic port_occupied;
-
-  assign port_occupied = occupied != 4'd0;
+  logic [4:0] blocked_q;
 
   // This cycle's broadcast. A slot or the holder due now is chosen from
   // registers alone, and a latency-1 grant can never meet either of them, so
@@ -131,7 +124,7 @@ module cuesta_iq_port_schedule (
     end
   end
 
-  assign bc_valid = grant_broadcast_now || delayed_valid;
+  assign bc_valid = (grant_broadcast_now && !grant_cancelled) || delayed_valid;
 
   // The delayed broadcast alone, kind decoded and zero when there is none,
   // for the entries' compare, which ORs in the latency-1 grant itself.
@@ -157,7 +150,7 @@ module cuesta_iq_port_schedule (
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
-      if (grant_valid && grant_class[d+1]) begin
+      if (grant_class[d+1]) begin
         reserved_next[d] = 1'b1;
         slot_dest_next[d] = grant_dest_valid;
         slot_kind_next[d] = grant_kind;
@@ -179,7 +172,7 @@ module cuesta_iq_port_schedule (
     end
   end
 
-  assign take_occupancy = grant_valid && grant_class[4];
+  assign take_occupancy = grant_class[4];
 
   always_comb begin
     if (take_occupancy) begin
@@ -206,12 +199,26 @@ module cuesta_iq_port_schedule (
     end
   end
 
-  // request masks by class: latency 1 to 4, then unpipelined
-  assign blocked[0] = port_occupied || reserved[0];
-  assign blocked[1] = port_occupied || reserved[1];
-  assign blocked[2] = port_occupied || reserved[2];
-  assign blocked[3] = port_occupied;
-  assign blocked[4] = port_occupied || (|reserved);
+  // Request masks by class, latency 1 to 4 and then unpipelined. They are
+  // registered from the next state, so that the loop's first gate after
+  // the port's flops is the entry's choice of its own class and port.
+  logic port_occupied_next;
+  logic [4:0] blocked_next;
+
+  assign port_occupied_next = take_occupancy || (port_occupied && !holder_kill && !holder_last);
+  assign blocked_next[0] = port_occupied_next || reserved_next[0];
+  assign blocked_next[1] = port_occupied_next || reserved_next[1];
+  assign blocked_next[2] = port_occupied_next || reserved_next[2];
+  assign blocked_next[3] = port_occupied_next;
+  assign blocked_next[4] = port_occupied_next || (|reserved_next);
+  assign blocked = blocked_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (port_occupied == (occupied != 4'd0));
+      assert (blocked_q == {port_occupied || (|reserved), port_occupied, port_occupied || reserved[2], port_occupied || reserved[1], port_occupied || reserved[0]});
+    end
+  end
 
   // leaf gate
   assign busy = (|reserved) || port_occupied || guard || (masked_count != 2'd0) || stage_valid;
@@ -228,12 +235,16 @@ module cuesta_iq_port_schedule (
     if (reset) begin
       reserved <= '0;
       occupied <= '0;
+      port_occupied <= 1'b0;
+      blocked_q <= '0;
       masked_count <= '0;
       guard <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       reserved <= reserved_next;
       occupied <= occupied_next;
+      port_occupied <= port_occupied_next;
+      blocked_q <= blocked_next;
       masked_count <= masked_count_next;
       guard <= guard_next;
       stage_valid <= grant_valid;
