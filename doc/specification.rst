@@ -409,3 +409,7 @@ from the kit's flops, which have only an inverted output. At 40 entries, with
 the allocation decode and mask retirement done once in the array, the design
 synthesizes to 75,436 cells with 6,673 flops, and places as 81,959 (run 004).
 That is still half again the estimate, with ``ENTRIES`` at its minimum.
+The producer rows add 1,600 flops (a row of 40 bits in each entry) and the
+allocation compare of every new source with the queued destinations, so
+run 015 synthesizes to 91,590 cells with 8,673 flops and places as 102,304,
+of which about 10,000 are the buffers of the loop's fanout trees.

@@ -5,41 +5,45 @@ up to two micro-ops a cycle from rename over a credit link, wakes their
 sources from six result-tag broadcasts (four issue ports and two load
 returns), and issues up to four a cycle on two FMA ports, a permute port and
 an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
-850 MHz (1.176 ns), with 40 entries, about 82,000 placed standard cells
+850 MHz (1.176 ns), with 40 entries, about 102,000 placed standard cells
 and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_40i_small.png)
+![placed layout](runs/images/place_40k_small.png)
 
-**Status: not signed off.** The head of the repository is run 013 (RTL of
-0742241, flow of 1be3e52, and 93cfa03 for the repair on the global routes),
-taken through placement, the clock tree and global routing. Its loop registers the request's terms other than the cancel
-and reads the broadcast tag once, and placement now spends SLVT in rounds on
-the failing paths and RVT off them. That took placed setup from -594.2 ps
-(run 012) to -335.9 ps and synthesis from 79,368 to 76,253 cells, but the
-global routes overflow by 41,735 in the keep-out's column, so run 013 was
-not routed in detail. The last routed design is run 011 (RTL of ccbf1a2),
-whose GDS went through a whole sign-off run in every mode and corner,
-recorded in `runs/signoff.csv` (verdict and excerpts in
-`runs/011_signoff.txt`). Its routing is not clean (40,022 shorts in
-signoff's routing check, DRC spacing errors and 2,581 shorts in LVS), and
+**Status: not signed off.** The head of the repository is run 015 (RTL and
+flow of b900fa8), synthesized, placed, stitched and given its clock tree.
+Its wakeup loop wakes the consumers of latency-1 producers through producer
+rows (stored dependence vectors) instead of a tag compare, each port
+registers its reservation masks, and the grant read carries the entry's
+class and cancel hit. Placed setup at SS is -36.3 ps, inside the -59 ps that
+placement is held to (run 014: -190.7 ps, run 013: -335.9 ps). After the
+clock tree it is -327.8 ps, because the clock-gate enables of the history
+and the root, which the grant now drives, lose the gates' early clock, and
+skew and hold cells cost the loop about 140 ps (`runs/015_place_40k.rst`).
+Routing is open: run 013's global routes overflowed by 41,735 in the
+keep-out's column, and run 015 was not routed in detail. The last routed
+design is run 011 (RTL of ccbf1a2), whose GDS went through a whole sign-off
+run in every mode and corner, recorded in `runs/signoff.csv` (verdict and
+excerpts in `runs/011_signoff.txt`). Its routing is not clean (40,022 shorts
+in signoff's routing check, DRC spacing errors and 2,581 shorts in LVS), and
 its setup misses by about a period with extracted wires. Sign-off figures
 below are run 011's, with own checks of ef90f8a and the whole sign-off run
-of 17310a1; rows that name run 013 come from its reports.
+of 17310a1; rows that name run 013 or 015 come from their reports.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0 | -335.9 ps placed, -439.8 ps after the clock tree, -1,241.6 ps on the global routes and -1,053.3 ps on the repaired global routes (run 013); -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 013, 011 |
-| hold at FF | WNS >= 0 | +5.0 ps after the clock tree, -51.1 ps on the repaired global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 013, 011 |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -36.3 ps placed, TNS -3.5 ns on 262 endpoints, and -327.8 ps after the clock tree (run 015); run 013's tag-compare loop: -335.9 ps placed, -1,053.3 ps on the repaired global routes; -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 015, 013, 011 |
+| hold at FF | WNS >= 0 | +5.0 ps after the clock tree with 3,423 hold cells (run 015); -51.1 ps on the repaired global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 015, 013, 011 |
 | full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL of 0742241, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
-| SLVT share of instances | 25% at most | 16.8% placed (run 013); 8.8% in the final database (run 011) | 013, 011, `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 97.57% (6,862 of 7,033) in the synthesized netlist (run 013); 97.55% in the final netlist (run 011) | 013, 011, `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -50.1 to +38.2 ps of the mean at SS after the clock tree, 0 beyond 58.8 ps (run 013, `reports/cts.txt`); signoff clocks passes the window with extracted wires and fails clock slew (189 pins, run 011) | 013, 011 |
-| utilization at the floorplan | 46% | 46.00% | 013 |
-| die aspect | 1.6:1 | 207.0 x 129.3 um | 013 |
-| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 (run 013's clock-tree database) | 013, floorplan check |
-| instances | about 50,000 planned, 100,000 ceiling | 76,253 synthesized, 82,082 placed (run 013); 91,902 in run 011's final database | 013, 011 |
+| SLVT share of instances | 25% at most | 16.5% placed (run 015); 8.8% in the final database (run 011) | 015, 011, `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.26% (8,522 of 8,673) in the synthesized netlist (run 015); 97.55% in the final netlist (run 011) | 015, 011, `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -66.3 to +43.8 ps of the mean at SS after the clock tree, 64 registers (`issue_` payload) beyond 58.8 ps at SS and none at FF (run 015, `reports/cts.txt`); run 013: -50.1 to +38.2 ps, none beyond; signoff clocks passes the window with extracted wires and fails clock slew (189 pins, run 011) | 015, 013, 011 |
+| utilization at the floorplan | 46% | 45.96% | 015 |
+| die aspect | 1.6:1 | 224.9 x 140.7 um (1.598:1) | 015 |
+| keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 (run 015's placed database) | 015, floorplan check |
+| instances | about 50,000 planned, 100,000 ceiling | 91,590 synthesized, 102,304 placed (run 015), so placement is above the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 015, 011 |
 | scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
@@ -54,14 +58,16 @@ run 011's final netlist and database, gate-level simulation, equivalence
 with the synthesized netlist and the RTL, structure, crossings, placement
 and the grid. The floorplan, scan stitching and the clock tree are in
 place, and the own checks for scan shift, four-state reset, clock gating,
-SLVT share and the floorplan pass on the final netlist. Four of the 50 mutants that signoff draws survive, within its bars: one
-(15, a stuck bit 1 of the credit count in a compare against 7, which reads
-only bits 3 to 5) is equivalent, and three (18 and 108 hold the root clock
-gate open while the queue is idle, 110 opens the entries' ready-bit gates
-more often) change power but no output. An assertion on the root gate's
-enable caught 18 and 108 in a scratch copy of the bench, but signoff's
-design check keeps the bench from looking inside the design, so they stand
-as listed survivors. What is open is
+SLVT share and the floorplan pass on the final netlist. Four of the 50 mutants that signoff draws survive, within its bars (RTL
+of b900fa8). One (15, a stuck bit 1 of the credit count in a compare
+against 7, which reads only bits 3 to 5) is equivalent. Three change power
+but no output: 18 holds the root clock gate open while the queue is idle,
+108 starts a port's guard set after reset, which only keeps the port's clock
+gate open until its first grant because no request can be masked before
+one, and 110 opens the entries' ready-bit gates on every load broadcast. An
+assertion on the root gate's enable caught 18 in a scratch copy of the
+bench, but signoff's design check keeps the bench from looking inside the
+design, so these stand as listed survivors. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
 step is routability, and it lies in the netlist rather than the flow. The
 overflow that global routing leaves sits in the keep-out's column, where
