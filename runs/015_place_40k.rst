@@ -1,8 +1,8 @@
 Run 015: schedule masks registered, class read with the grant
 ==============================================================
 
-RTL and flow of b900fa8, synthesized, placed, stitched and given its clock
-tree at eight threads. Placed setup at SS is -36.3 ps, inside the -59 ps
+RTL and flow of b900fa8, synthesized, placed, stitched, given its clock
+tree and routed globally at eight threads. Placed setup at SS is -36.3 ps, inside the -59 ps
 that placement is held to.
 Picture: ``runs/images/place_40k.png``.
 
@@ -133,10 +133,36 @@ at SS) and hold cells on paths that share a start with the macros' inputs.
 64 ``issue_`` payload registers arrive more than 58.8 ps before the mean at
 SS, which signoff's clocks check would fail.
 
+Global route
+------------
+
+Ten overflow iterations, 25 minutes at eight threads (``flow/route.tcl``,
+``reports/global_route.txt``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              766895        554967           72.37%             6 /  1 /  9441
+   M4              778902        548142           70.37%             6 /  1 / 11912
+   M6              507167        314724           62.06%             7 /  1 /  7636
+   Total          4378307       2713071           61.97%            25 / 20 / 36357
+
+   congested gcells 13223
+   setup WNS at SS  -1327.3 ps (global-route estimate)
+   hold WNS at FF   -370.9 ps
+
+The overflow fell from run 013's 41,735 to 36,357, but on a die 18% larger,
+and it now spreads over the middle of the die (x from 60 to 160 um, 12,600
+of the 13,223 congested gcells) rather than sitting in the keep-out's
+column. Of the 19,858 distinct nets that the congestion report names, 7,232
+are unnamed logic nets, 4,386 fanout-tree branches and 2,933 repair buffers'
+nets, and the largest named group is the entries' segment tags (845) on
+their way to the read stages. As in run 013, the detours of the
+overflowing routes take back what placement gained.
+
 Not run
 -------
 
-Detailed routing and every later stage.
+Repair on the global routes, detailed routing and every later stage. The
+routes still overflow, so detailed routing would not converge.
 
 Conclusion
 ----------

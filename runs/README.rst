@@ -161,11 +161,11 @@ them.
 
    * - 015
      - b900fa8
-     - clock tree
-     - -36.3 (placement), -327.8 (tree)
+     - global route; detailed routing not started
+     - -36.3 (placement), -327.8 (tree), -1,327.3 (global route)
      - -3.5 (placement), -79.6 (tree)
-     - +5.0 at FF (tree)
-     - n/a
+     - +5.0 at FF (tree), -370.9 at FF (global route)
+     - 36,357 (ten iterations)
      - n/a
      - 102,304 placed
      - 13,960 placed

@@ -11,7 +11,8 @@ and eight 64 x 64 payload macros.
 ![placed layout](runs/images/place_40k_small.png)
 
 **Status: not signed off.** The head of the repository is run 015 (RTL and
-flow of b900fa8), synthesized, placed, stitched and given its clock tree.
+flow of b900fa8), synthesized, placed, stitched, given its clock tree and
+routed globally.
 Its wakeup loop wakes the consumers of latency-1 producers through producer
 rows (stored dependence vectors) instead of a tag compare, each port
 registers its reservation masks, and the grant read carries the entry's
@@ -20,8 +21,8 @@ placement is held to (run 014: -190.7 ps, run 013: -335.9 ps). After the
 clock tree it is -327.8 ps, because the clock-gate enables of the history
 and the root, which the grant now drives, lose the gates' early clock, and
 skew and hold cells cost the loop about 140 ps (`runs/015_place_40k.rst`).
-Routing is open: run 013's global routes overflowed by 41,735 in the
-keep-out's column, and run 015 was not routed in detail. The last routed
+Routing is open: run 015's global routes overflow by 36,357 across the
+middle of the die, so it was not routed in detail. The last routed
 design is run 011 (RTL of ccbf1a2), whose GDS went through a whole sign-off
 run in every mode and corner, recorded in `runs/signoff.csv` (verdict and
 excerpts in `runs/011_signoff.txt`). Its routing is not clean (40,022 shorts
@@ -48,7 +49,7 @@ of 17310a1; rows that name run 013 or 015 come from their reports.
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | global routes overflow by 41,735 after ten iterations and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
+| routing, DRC, LVS | clean | global routes overflow by 36,357 after ten iterations, setup -1,327.3 ps and hold -370.9 ps on their estimate (run 015); 41,735, and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
@@ -69,18 +70,20 @@ assertion on the root gate's enable caught 18 in a scratch copy of the
 bench, but signoff's design check keeps the bench from looking inside the
 design, so these stand as listed survivors. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
-step is routability, and it lies in the netlist rather than the flow. The
-overflow that global routing leaves sits in the keep-out's column, where
-4,497 nets cross the die from west to east (run 013) on the horizontal
-tracks that the keep-out leaves. The largest groups are the select's
-candidates (414), the dispatch registers on their way to every entry and
-all eight macros (393), the entries' segment tags on their way to the four
-read stages (389), the grants (351) and the age-matrix bits (349), counted
-by `scripts/cut_nets.tcl` (runs 011, 012 and 013).
+steps are the clock-tree stage and routability. The clock-tree stage's
+setup repair still assumes a loop that misses by a nanosecond, and the
+enables of the history's and the root's clock gates must settle before the
+gates' early clock. The global routes overflow across the middle of the die (x
+from 60 to 160 um), where the congestion report names some 4,400 fanout-tree
+branches and the entries' source tags on their way to the read stages among
+19,858 nets (run 015). In runs 011 to 013 the crossing sat in the
+keep-out's column, where 4,497 nets cross from west to east, with the
+select's candidates, the dispatch registers, the segment tags, the grants
+and the age-matrix bits as the largest groups (`scripts/cut_nets.tcl`).
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
-commit, as 0742241 names run 012's placed paths.
+commit, as b900fa8 names run 014's placed paths.
 
 This is one flat level, so signoff's flat timing across a hierarchy does not
 apply.
