@@ -18,9 +18,9 @@ rows (stored dependence vectors) instead of a tag compare, each port
 registers its reservation masks, and the grant read carries the entry's
 class and cancel hit. Placed setup at SS is -36.3 ps, inside the -59 ps that
 placement is held to (run 014: -190.7 ps, run 013: -335.9 ps). After the
-clock tree it is -327.8 ps, because the clock-gate enables of the history
-and the root, which the grant now drives, lose the gates' early clock, and
-skew and hold cells cost the loop about 140 ps (`runs/015_place_40k.rst`).
+clock tree it is -327.8 ps, because the enables of the history's and the
+root's clock gates lose the gates' early clock (240 to 420 ps), and skew
+and hold cells cost the loop about 140 ps (`runs/015_place_40k.rst`).
 Routing is open: run 015's global routes overflow by 36,357 across the
 middle of the die, so it was not routed in detail. The last routed
 design is run 011 (RTL of ccbf1a2), whose GDS went through a whole sign-off
@@ -35,7 +35,7 @@ of 17310a1; rows that name run 013 or 015 come from their reports.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -36.3 ps placed, TNS -3.5 ns on 262 endpoints, and -327.8 ps after the clock tree (run 015); run 013's tag-compare loop: -335.9 ps placed, -1,053.3 ps on the repaired global routes; -1,231.9 ps with extracted wires (func, 4,305 of 14,741 endpoints, run 011) | 015, 013, 011 |
 | hold at FF | WNS >= 0 | +5.0 ps after the clock tree with 3,423 hold cells (run 015); -51.1 ps on the repaired global routes (run 013); -99.5 ps with extracted wires (func, 270 endpoints, scan paths between neighbouring flops; also -76.4 ps at SS and -87.1 ps at TT, run 011) | 015, 013, 011 |
-| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL of 0742241, signoff bench |
+| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444) | bench `workload` on the RTL of b900fa8, signoff bench |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim |
 | latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
 | SLVT share of instances | 25% at most | 16.5% placed (run 015); 8.8% in the final database (run 011) | 015, 011, `scripts/cell_mix.tcl` |
@@ -45,11 +45,11 @@ of 17310a1; rows that name run 013 or 015 come from their reports.
 | die aspect | 1.6:1 | 224.9 x 140.7 um (1.598:1) | 015 |
 | keep-out 22 x 22 um at 40% / 55% | placement and M1 to M6 blocked | in place, no cell inside, no signal above M7 (run 015's placed database) | 015, floorplan check |
 | instances | about 50,000 planned, 100,000 ceiling | 91,590 synthesized, 102,304 placed (run 015), so placement is above the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 015, 011 |
-| scan chains within 10 flops | balanced | 8 chains of 873 or 874 flops, one lockup latch; all shift through on the final netlist | 011, `scripts/scan_shift.py` |
+| scan chains within 10 flops | balanced | 8 chains of 1,083 or 1,084 flops, one lockup latch (run 015); all shift through on run 011's final netlist (873 or 874 a chain) | 015, 011, `scripts/scan_shift.py` |
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | global routes overflow by 36,357 after ten iterations, setup -1,327.3 ps and hold -370.9 ps on their estimate (run 015); 41,735, and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 013, 011 |
+| routing, DRC, LVS | clean | global routes overflow by 36,357 after ten iterations, setup -1,327.3 ps and hold -370.9 ps on their estimate (run 015); 41,735, and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 015, 013, 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
@@ -106,7 +106,7 @@ through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
 and the share of flops behind clock gates. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 15 to 20 minutes (15 minutes on 4cadee9).
+took 15 to 20 minutes (16 minutes on 7f44eb6, beside a flow run at eight threads).
 
 ## Building
 
