@@ -126,6 +126,7 @@ module cuesta_iq
 
   // array outputs
   logic [PORTS-1:0]                                 port_bc_valid;
+  logic [PORTS-1:0]                                 port_bc_early;
   logic [PORTS-1:0][1:0]                            port_bc_kind;
   logic [PORTS-1:0][TAG_BITS-1:0]                   port_bc_tag;
   logic [PORTS-1:0][MASK_BITS-1:0]                  port_bc_mask;
@@ -333,6 +334,7 @@ module cuesta_iq
     .exposed_phase    (exposed_phase),
     .retire_mask      (retire_mask),
     .port_bc_valid    (port_bc_valid),
+    .port_bc_early    (port_bc_early),
     .port_bc_kind     (port_bc_kind),
     .port_bc_tag      (port_bc_tag),
     .port_bc_mask     (port_bc_mask),
@@ -363,6 +365,7 @@ module cuesta_iq
     .reset       (core_reset),
     .scan_en     (scan_en),
     .bc_valid    (bc_valid),
+    .port_early  (port_bc_early),
     .bc_kind     (bc_kind),
     .bc_tag      (bc_tag),
     .bc_mask     (bc_mask),

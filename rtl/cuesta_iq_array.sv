@@ -35,6 +35,7 @@ module cuesta_iq_array #(
 
   // port broadcasts
   output logic [3:0]            port_bc_valid,
+  output logic [3:0]            port_bc_early,
   output logic [3:0][1:0]       port_bc_kind,
   output logic [3:0][7:0]       port_bc_tag,
   output logic [3:0][5:0]       port_bc_mask,
@@ -464,6 +465,7 @@ module cuesta_iq_array #(
       .blocked             (port_blocked[p]),
       .guard               (guard[p]),
       .bc_valid            (port_bc_valid[p]),
+      .bc_early            (port_bc_early[p]),
       .bc_kind             (port_bc_kind[p]),
       .bc_tag              (port_bc_tag[p]),
       .bc_mask             (port_bc_mask[p]),
@@ -503,6 +505,26 @@ module cuesta_iq_array #(
 
 
   assign entry_valid = valid;
-  assign busy = (|valid) || (|port_busy);
+
+  // The root clock gate sits ahead of the whole tree, so its enable takes a
+  // registered OR of the valid bits rather than 40 flops spread over the
+  // array.
+  logic any_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      any_valid <= 1'b0;
+    end else begin
+      any_valid <= (|alloc_valid) || (|(valid & ~leaving));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (any_valid == (|valid));
+    end
+  end
+
+  assign busy = any_valid || (|port_busy);
 
 endmodule

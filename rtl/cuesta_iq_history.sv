@@ -15,6 +15,7 @@ module cuesta_iq_history
 
   // broadcasts of this cycle, ports then load channels
   input  logic [BROADCASTS-1:0]                         bc_valid,
+  input  logic [PORTS-1:0]                              port_early,
   input  logic [BROADCASTS-1:0][1:0]                    bc_kind,
   input  logic [BROADCASTS-1:0][TAG_BITS-1:0]           bc_tag,
   input  logic [BROADCASTS-1:0][MASK_BITS-1:0]          bc_mask,
@@ -59,8 +60,15 @@ module cuesta_iq_history
   logic                                                     history_enable;
   logic                                                     history_clk;
 
-  // history clock
-  assign history_enable = reset | |bc_valid | |held_valid | |wake_valid;
+  // History clock. The gate is clocked well ahead of the flops, so it takes
+  // the ports' early superset of their broadcasts rather than the grant.
+  assign history_enable = reset | |port_early | |bc_valid[BROADCASTS-1:PORTS] | |held_valid | |wake_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((bc_valid[PORTS-1:0] & ~port_early) == '0);
+    end
+  end
 
   cuesta_iq_clock_gate u_history_gate (
     .clk         (clk),

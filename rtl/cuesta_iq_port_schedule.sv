@@ -25,6 +25,7 @@ module cuesta_iq_port_schedule (
   output logic [4:0]  blocked,
   output logic        guard,
   output logic        bc_valid,
+  output logic        bc_early,
   output logic [1:0]  bc_kind,
   output logic [7:0]  bc_tag,
   output logic [5:0]  bc_mask,
@@ -125,6 +126,17 @@ module cuesta_iq_port_schedule (
   end
 
   assign bc_valid = (grant_broadcast_now && !grant_cancelled) || delayed_valid;
+
+  // A broadcast of this cycle is possible only with a standing request or a
+  // delayed broadcast due. The history's clock gate takes this early form,
+  // because its clock arrives well ahead of the grant.
+  assign bc_early = any_request || delayed;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!bc_valid || bc_early);
+    end
+  end
 
   // The delayed broadcast alone, kind decoded and zero when there is none,
   // for the entries' compare, which ORs in the latency-1 grant itself.
