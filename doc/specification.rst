@@ -237,7 +237,12 @@ free-running trunk:
 Below the root gate, leaf gates serve each entry's fields (opened at
 allocation), each entry's ready bits and masks (opened only while the entry
 waits or carries a live mask), each age-matrix row, each pipeline stage, the
-history and each port's schedule. The clock tree balances the three branches
+history and each port's schedule. A gate is clocked ahead of the flops it
+feeds by the insertion delay below it (about 420 ps for the root gate and
+240 ps for the history's at SS, run 015), so the root gate's enable takes a
+registered OR of the entries' next valid bits, and the history's gate opens
+on any standing request or delayed broadcast due, a superset of the ports'
+broadcasts that does not wait for the grant. The clock tree balances the three branches
 so that every port register lies within signoff's port-skew window (30 ps of
 the mean on ASAP7).
 
@@ -411,5 +416,5 @@ synthesizes to 75,436 cells with 6,673 flops, and places as 81,959 (run 004).
 That is still half again the estimate, with ``ENTRIES`` at its minimum.
 The producer rows add 1,600 flops (a row of 40 bits in each entry) and the
 allocation compare of every new source with the queued destinations, so
-run 015 synthesizes to 91,590 cells with 8,673 flops and places as 102,304,
+run 016 synthesizes to 91,560 cells with 8,674 flops and places as 102,372,
 of which about 10,000 are the buffers of the loop's fanout trees.

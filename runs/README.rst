@@ -170,10 +170,21 @@ them.
      - 102,304 placed
      - 13,960 placed
 
+   * - 016
+     - 867d03d
+     - clock tree
+     - -30.2 (placement), -225.8 (tree)
+     - -2.6 (placement), -74.8 (tree)
+     - +5.0 at FF (tree)
+     - n/a
+     - n/a
+     - 102,372 placed
+     - 13,952 placed
+
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
 ``005_place_40d.rst``, ``006_place_40e.rst``, ``007_route_40f.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
 ``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
-``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``, ``015_place_40k.rst``.
+``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``, ``015_place_40k.rst``, ``016_cts_40l.rst``.
 Pictures are in ``images/``.
