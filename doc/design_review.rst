@@ -236,3 +236,53 @@ Review of the producer rows
      - minor
      - none in the RTL; placed timing is checked on it as well as on the loop
      - run 014's placed paths
+
+Review of the schedule and clock-gate changes
+---------------------------------------------
+
+The changes of runs 015 and 016 were reviewed by reasoning and by
+simulation copies of the bench with monitors, which are not part of the
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Before run 015, a reset of one edge (``test_mode`` high) that falls
+       on an allocation writes the new entry's producer row but clears its
+       valid bit, so the stale bit can hold the entry back after its next
+       allocation
+     - minor
+     - fixed by run 015's change: the new row is ANDed with the keep term,
+       which includes reset
+     - the entry's assertion that a row is clear at allocation (``reset_core``
+       with seeds 1 and 3 in the review's copy; the bench's own seed does not
+       reach it)
+   * - R4-2
+     - Not a fault: the cancel-hit bit that the grant read carries is never
+       set on a granted entry, because the same cancel masks its request, so
+       the port's latency-1 broadcast never loses its valid bit through it
+     - minor
+     - none; the term keeps the history exact if the request's cancel gate
+       ever changes
+     - no test can reach it; listed in the README
+   * - R4-3
+     - A producer killed in the read stage while its consumer is allocated
+       in the same cycle is the case that the allocation compare must still
+       give a row bit; the bench reaches it about 5 times in 36 runs
+     - minor
+     - none in the RTL
+     - ``cancel`` and ``random`` runs; thin, listed in the README
+   * - R4-4
+     - Built without the design's timescale, so that the two clocks take
+       another ratio, the ``random`` run with seed 2 fails on the credit count
+       at cycle 2623, before and after these changes alike
+     - medium, until its cause is known
+     - not found yet
+     - signoff's bench build passes; listed in the README
