@@ -281,8 +281,13 @@ project.
      - ``cancel`` and ``random`` runs; thin, listed in the README
    * - R4-4
      - Built without the design's timescale, so that the two clocks take
-       another ratio, the ``random`` run with seed 2 fails on the credit count
-       at cycle 2623, before and after these changes alike
-     - medium, until its cause is known
-     - not found yet
-     - signoff's bench build passes; listed in the README
+       another ratio, the ``random`` run with seeds 2 and 4 fails on the
+       credit count, before and after these changes alike. After a core
+       reset the bench's directed queue fill sent load wakes before the core
+       had fetched the ring's ``spec_disable`` again, while the model already
+       assumed the ring's value
+     - minor (testbench)
+     - the fill waits, like the random traffic, until the core holds the
+       ring's fields after a reset
+     - ``random`` seeds 1 to 8 in signoff's build, and seeds 2 and 4 in the
+       build without the timescale

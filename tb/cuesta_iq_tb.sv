@@ -1290,6 +1290,11 @@ module cuesta_iq_tb;
     int dests [$];
     drain(3000);
     wait_credits(ENTRIES);
+
+    // The directed micro-ops and load wakes below depend on the ring's
+    // fields, so after a core reset they wait until the core holds them again.
+    while (!sensitive_ok()) wait_cycles(1);
+
     for (int g = 0; g < 4; g++) begin
       groups[g] = g == 3 ? allocate_tag(1) : -1;
       if (groups[g] < 0) groups[g] = new_tag(0);

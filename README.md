@@ -87,17 +87,21 @@ and the age-matrix bits as the largest groups (`scripts/cut_nets.tcl`).
 Known weaknesses, from a review of the loop changes in simulation copies
 outside the bench:
 
-- Built by Verilator without the design's 1ns/1ps timescale, which changes
-  the ratio of the two clocks, the bench's `random` run with seed 2 fails at
-  cycle 2623 (credit count 0 where the model expects 4) on the RTL of
-  b478887, b900fa8 and 867d03d alike. signoff's bench build of b900fa8
-  passes seeds 1 to 4. The cause has not been found.
 - The cancel-hit bit that the grant read carries is never set on a granted
   entry, because the same cancel already masks that entry's request, so a
   mutant on it cannot be caught.
 - A producer killed in the read stage while its consumer is allocated in
   the same cycle occurred in about 5 of 36 bench runs, so that case has thin
   coverage.
+
+The same review found a testbench fault, now fixed. After a core reset the
+directed queue fill of the `random` run sent its micro-ops and load wakes
+before the core had fetched the ring's fields again, so with
+`spec_disable` set in the ring the model woke them two cycles early. It
+showed only when the bench was built without the design's timescale, which
+changes the ratio of the two clocks and with it the random path (seeds 2
+and 4 failed on the credit count). The fill now waits as the random traffic
+does, and signoff's build passes seeds 1 to 8.
 
 **RTL freeze** is declared at commit ccbf1a2. A later change to `rtl/`
 needs a reason from a report, a review or a failing test, named in its
