@@ -1,8 +1,8 @@
 Run 016: clock-gate enables that settle before the gates' early clock
 ======================================================================
 
-RTL and flow of 867d03d, synthesized, placed, stitched and given its clock
-tree at eight threads. Placed setup at SS is -30.2 ps and setup after the
+RTL and flow of 867d03d, synthesized, placed, stitched, given its clock
+tree and routed globally at eight threads. Placed setup at SS is -30.2 ps and setup after the
 clock tree -225.8 ps. Picture: ``runs/images/place_40l.png``.
 
 Cause
@@ -96,7 +96,29 @@ took 20 iterations in about eight minutes (-341.6 to -281.6 ps, all on the
 history gate) and was stopped, so the stage needs another kind of repair
 rather than a longer pass.
 
+Global route
+------------
+
+Ten overflow iterations, 28 minutes at eight threads
+(``reports/global_route.txt``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              767196        556633           72.55%             6 /  1 /  9110
+   M4              778902        545399           70.02%             6 /  2 / 11714
+   M6              507167        317253           62.55%             7 /  1 /  8218
+   Total          4378608       2702039           61.71%            23 / 18 / 35461
+
+   congested gcells 12984
+   setup WNS at SS  -731.5 ps (global-route estimate)
+   hold WNS at FF   -262.5 ps
+
+The overflow sits where run 015's did, across the middle of the die (x
+from 60 to 160 um). The setup estimate on the global routes is 596 ps
+better than run 015's, but the detours still cost about 500 ps against the
+clock tree's figure.
+
 Not run
 -------
 
-Global routing, detailed routing and every later stage of this RTL.
+Repair on the global routes, detailed routing and every later stage. The
+routes still overflow, so detailed routing would not converge.

@@ -172,11 +172,11 @@ them.
 
    * - 016
      - 867d03d
-     - clock tree
-     - -30.2 (placement), -225.8 (tree)
+     - global route; detailed routing not started
+     - -30.2 (placement), -225.8 (tree), -731.5 (global route)
      - -2.6 (placement), -74.8 (tree)
-     - +5.0 at FF (tree)
-     - n/a
+     - +5.0 at FF (tree), -262.5 at FF (global route)
+     - 35,461 (ten iterations)
      - n/a
      - 102,372 placed
      - 13,952 placed

@@ -11,7 +11,8 @@ and eight 64 x 64 payload macros.
 ![placed layout](runs/images/place_40l_small.png)
 
 **Status: not signed off.** The head of the repository is run 016 (RTL and
-flow of 867d03d), synthesized, placed, stitched and given its clock tree.
+flow of 867d03d), synthesized, placed, stitched, given its clock tree and
+routed globally.
 Its wakeup loop wakes the consumers of latency-1 producers through producer
 rows (stored dependence vectors) instead of a tag compare, each port
 registers its reservation masks, the grant read carries the entry's class
@@ -23,8 +24,8 @@ behind their early-clocked gate, and the loop's flops lose 140 to 200 ps to
 the tree and the hold cells, and the clock-tree stage's setup repair,
 written when the loop missed by a nanosecond, still sizes only the worst
 endpoint twice (`runs/016_cts_40l.rst`).
-Routing is open: run 015's global routes overflow by 36,357 across the
-middle of the die, so neither it nor run 016 was routed in detail. The last routed
+Routing is open: run 016's global routes overflow by 35,461 across the
+middle of the die (run 015: 36,357), so neither was routed in detail. The last routed
 design is run 011 (RTL of ccbf1a2), whose GDS went through a whole sign-off
 run in every mode and corner, recorded in `runs/signoff.csv` (verdict and
 excerpts in `runs/011_signoff.txt`). Its routing is not clean (40,022 shorts
@@ -51,7 +52,7 @@ of 17310a1; rows that name runs 013 to 016 come from their reports.
 | idle and quarter-rate power | 15% and 45% of full load | 14.9% and 52.3% at SS (47.9% at TT), final netlist with extracted parasitics (run 011); 18.6% and 54.9% at SS on run 013's clock-tree netlist with placement wires, where SLVT leakage rose | 011, 013, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | global routes overflow by 36,357 after ten iterations, setup -1,327.3 ps and hold -370.9 ps on their estimate (run 015); 41,735, and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 015, 013, 011 |
+| routing, DRC, LVS | clean | global routes overflow by 35,461 after ten iterations, setup -731.5 ps and hold -262.5 ps on their estimate (run 016); 36,357 (run 015); 41,735, and 43,249 after repair and a second route (run 013); run 011: 204,869 router violations after the first pass, signoff routing 40,022 shorts, no open net, nothing above M7, DRC spacing errors, LVS 2,581 shorts | 016, 015, 013, 011 |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
@@ -75,8 +76,8 @@ as listed survivors. What is open is
 listed in `signoff/pending`, each row with its figure and cause. The next
 steps are the clock-tree stage and routability. The clock-tree stage's
 setup repair still assumes a loop that misses by a nanosecond, and the
-enables of the history's and the root's clock gates must settle before the
-gates' early clock. The global routes overflow across the middle of the die (x
+history's held tags and the root gate's enable still lose to the early
+clock of their gates (run 016). The global routes overflow across the middle of the die (x
 from 60 to 160 um), where the congestion report names some 4,400 fanout-tree
 branches and the entries' source tags on their way to the read stages among
 19,858 nets (run 015). In runs 011 to 013 the crossing sat in the
