@@ -8,7 +8,8 @@ module cuesta_iq_port_schedule (
   input  logic        any_request,
   input  logic        masked_request,
 
-  // the grant of this cycle, read through the one-hot grant
+  // The grant of this cycle, read through the one-hot grant. Its class is
+  // one-hot (latency 1 to 4, then unpipelined) and zero without a grant.
   input  logic        grant_valid,
   input  logic [4:0]  grant_class,
   input  logic [3:0]  grant_occupancy,
@@ -77,9 +78,6 @@ module cuesta_iq_port_schedule (
   logic stage_dest_valid;
   logic [1:0] stage_kind;
   logic [7:0] stage_tag;
-
-  // The grant's class comes one-hot from the entry, latency 1 to 4 and then
-  // unpipelined, and is zero without a grant.
 
   // removal by cancel
   always_comb begin
