@@ -341,10 +341,16 @@ free-running trunk:
 * the dispatch input registers, through their own gate enabled straight from
   ``dispatch_valid``. A gate at the root would pay the whole insertion delay
   inside the 530 ps input budget;
-* the root gate, which feeds everything else that is gated. Its enable is an
-  OR of flop outputs only: registered dispatch valid, any valid entry,
-  pipeline, history, delay-line or occupancy state, credits still owed, a
-  valid load register, reset, BIST and a configuration transfer in progress;
+* the root gate, which feeds everything else that is gated. Its enable is
+  taken from flop outputs only. The terms of the gated units (any valid
+  entry, pipeline, history, delay-line or occupancy state, credits still
+  owed), the resets and a running BIST are ORed into one register on the
+  free-running clock, which opens the gate a cycle after them. The terms held
+  on the free-running clock (registered dispatch valid, a valid load
+  register, a BIST start and a configuration transfer in progress) enable it
+  directly, because only they can end an idle spell: a clocked queue with
+  none of the terms set stays idle. An assertion checks in every cycle
+  outside reset that the gate is open whenever any term is set;
 * the free-running branch: the load input registers (a wake that arrives while
   the queue is empty must still reach the history), the dispatch valid flops,
   the synchronizers and the reset synchronizers.
@@ -354,8 +360,8 @@ allocation), each entry's ready bits and masks (opened only while the entry
 waits or carries a live mask), each entry's age row, each pipeline stage, the
 history and each port's schedule. A gate is clocked ahead of the flops it
 feeds by the insertion delay below it (about 420 ps for the root gate and
-240 ps for the history's at SS, run 015), so the root gate's enable takes a
-registered OR of the entries' next valid bits, and the history's gate opens
+240 ps for the history's at SS, run 015), so the root gate's enable comes
+from the one register beside it and the few free-running terms, and the history's gate opens
 on any standing request or delayed broadcast due, a superset of the ports'
 broadcasts that does not wait for the grant. The clock tree balances the three branches
 so that every port register lies within signoff's port-skew window (30 ps of
@@ -374,8 +380,10 @@ branch balanced at SS stays balanced at FF. The free-running branch, the
 dispatch gate's branch and the root gate's branch meet the same target.
 
 Each leaf gate keeps the lead that its own subtree gives it, about 90 to
-145 ps at SS, and the root gate about 400 ps, so the root gate's enable must
-settle within about 650 ps of its registers' clock. The payload macros'
+145 ps at SS, and the root gate about 400 ps. Run 019 showed what that lead
+costs: the enable, formed from flops across the die and from the core reset
+behind the queue reset's buffer tree, missed setup at the gate by 238 ps
+after the clock tree, which is why its wide terms are registered. The payload macros'
 clock pins are clocked 10 ps after the registers, so their inputs take
 their hold from the registers that feed them. The loop's registers (the
 entries' standing and exposed flops and producer rows, and the port
@@ -391,7 +399,11 @@ have no reset, and neither do the entries' age rows and fields, which the
 entry's valid bit qualifies and allocation writes whole. Only the two flops of each reset
 synchronizer are asynchronous, and ``test_mode`` bypasses them. There are
 three synchronizers: ``rst_n`` and ``ring_rst_n`` on ``clk`` (the second resets
-the BIST controller) and ``ring_rst_n`` on ``ring_clk``.
+the BIST controller) and ``ring_rst_n`` on ``ring_clk``. The gated flops take
+a reset from the second clock edge after it is asserted, once the root gate's
+register has opened the gate. Every synchronizer holds its reset for at least
+two edges after release, so even a reset pulse shorter than a cycle reaches
+them.
 
 The configuration ring is a 16-bit shift register on ``ring_clk``. Its
 writable fields cross into ``clk`` by a four-phase request and acknowledge

@@ -55,6 +55,8 @@ module cuesta_iq
 
   // clocks
   logic root_enable;
+  logic root_open;
+  logic root_need;
   logic root_clk;
   logic dispatch_enable;
   logic dispatch_clk;
@@ -194,18 +196,39 @@ module cuesta_iq
   // BIST holds the queue in reset, but not the load registers and history
   assign queue_reset = core_reset | bist_active;
 
-  // root clock gate, opened only by flop outputs
-  assign root_enable = |dispatch_valid_q
-                     | array_busy
-                     | issue_busy
-                     | history_busy
-                     | credit_busy
+  // Root clock gate
+  // The gate is clocked about 250 ps ahead of the flops that its terms come
+  // from, all over the die, so the whole OR is registered in root_open, which
+  // keeps the gate open a cycle after the last term. A clocked queue with no
+  // term set stays idle, so only the terms held on the free-running clock can
+  // end an idle spell, and these also enable the gate directly.
+  assign root_need = |dispatch_valid_q
+                   | array_busy
+                   | issue_busy
+                   | history_busy
+                   | credit_busy
+                   | load_busy
+                   | core_reset
+                   | bist_reset
+                   | bist_active
+                   | bist_start_pending
+                   | config_active;
+
+  always_ff @(posedge clk) begin
+    root_open <= root_need;
+  end
+
+  assign root_enable = root_open
+                     | |dispatch_valid_q
                      | load_busy
-                     | core_reset
-                     | bist_reset
-                     | bist_active
                      | bist_start_pending
                      | config_active;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && !bist_reset) begin
+      assert (!root_need || root_enable);
+    end
+  end
 
   cuesta_iq_clock_gate u_root_gate (
     .clk         (clk),
