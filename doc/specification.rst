@@ -441,7 +441,14 @@ Test
 Full scan uses the kit's SDFH flops, which have only an inverted output, so
 the chains invert. The flow swaps them in with its own script, since the stock
 scan replacement fails on ASAP7. There are eight chains, stitched by location
-after placement, within 10 flops of each other. A chain that crosses from
+after placement, within 10 flops of each other. Each chain takes a horizontal
+strip of the die and visits its flops one clock gate at a time, because a hop
+between two gates' branches shares no clock path below the root, and the
+derate on both branches then costs hold at FF (2,017 of run 019's 3,544 such
+hops failed, against 14 of 5,883 hops under one gate). Within a strip the
+nearest gate's flops come next, and a hop longer than 10 um is driven by a
+buffer beside the flop before it, so that the scan wire does not load that
+flop's functional output. A chain that crosses from
 ``ring_clk`` to ``clk`` does so through a lockup latch. ``test_mode`` makes the
 resets controllable from their ports, and ``scan_en`` holds every clock gate
 open.
@@ -506,9 +513,9 @@ corner). Gaps under 14 um beside a macro get no tap and are blocked.
 Only M7 crosses the keep-out, and M7 runs north and south, so every
 horizontal wire that meets the keep-out's rows has to go round it. Global
 placement therefore holds the cells in a 10 um ring around the keep-out to
-40% and spreads the rest at a 55% target, which leaves tracks for that
-detour. In run 010 the two together took a third off the global router's
-overflow for about 55 ps of the loop.
+40% and spreads the rest at a 60% target, which leaves tracks for that
+detour. In run 010 the two together, at a 55% target, took a third off the
+global router's overflow for about 55 ps of the loop.
 
 During global placement each group's cells are held by a region to its
 column of the middle, group 0 at the west. The columns span the middle from
@@ -518,11 +525,18 @@ area, with the keep-out and its low-density ring counted against the column
 that holds them. The global placer keeps cells of no region out of every
 region, so the rest of the logic (the port schedules, history, load
 registers, ring, allocation and dispatch registers) goes into the two strips
-and the macro band's channels, and the strips are sized so that the free
-area outside the columns follows that logic's share of the cell area, but at
-least 4 um each. In run 019 the groups took 2,623 to 2,627 um2 each and the
-rest 1,788 um2, so the strips stayed at 4 um, and the columns are 54.1,
-62.2 (with the keep-out), 54.1 and 54.1 um wide and 102.7 um tall. The
+and the macro band's channels. Over a macro only M6 runs east and west, so
+the logic that serves every pair must not sit in the band. Run 019's strips
+of 4 um each left the history and the port schedules in the band's gaps,
+where the nets that cross the two middle macros overflowed by 1,250. The
+strip over the band is therefore 8 um and the one under the north edge 4 um.
+A 12 um strip, which halved those crossings in a trial, stalled global
+placement with the pins in data-flow order.
+In run 020 the groups take 2,639 to 2,642 um2 each and the rest 1,788 um2,
+and the columns are 53.9, 63.1 (with the keep-out), 53.9 and 53.7 um wide
+and 98.6 um tall. Note that the global placer charges every blockage to
+every region's fixed area, so the ring and the band's gap blockages raise
+each column's own target above the 60% set for the die. The
 regions are lifted before legalization, as the ring is, so the placement
 stage's buffers and the clock tree are placed where their nets lie.
 

@@ -17,9 +17,10 @@ unset_dont_touch $kept
 
 # Density
 # After the synthesis buffers are gone, cells fill about half the free core.
-# A target of 55% spreads the entry array nearly evenly, which took a fifth
-# off the global router's overflow for 15 ps of the loop.
-set density 0.55
+# A target of 55% spread the entry array nearly evenly, which took a fifth
+# off the global router's overflow for 15 ps of the loop. With the strip
+# over the macro band below, 55% diverged (GPL-0305), so 60% is used.
+set density 0.60
 
 # Keep-out halo
 # Wires across the keep-out detour round it on M2 to M6, so the cells in a
@@ -54,9 +55,12 @@ foreach box [list \
 # columns span the middle of the die, between a strip over the macro band
 # and a strip under the north edge, which with the band's channels take the
 # rest of the logic, since global placement keeps other cells out of a
-# region. Each column's free area follows its group's cell area, and the
-# free area outside the columns follows the rest. The keep-out and its ring
-# count against the column they sit in.
+# region. Each column's free area follows its group's cell area. The
+# keep-out and its ring count against the column they sit in. Note that
+# global placement charges every blockage to every region's fixed area,
+# which raised run 019's column targets from 0.55 to 0.79 (0.65 for the
+# keep-out's column), so no further blockage may go in while the columns
+# are regions.
 set group_insts [dict create]
 set group_area [dict create]
 set other_area 0.0
@@ -93,34 +97,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Free area of the macro band: its sites less the macros and the blockages
-# over the band's narrow gaps.
-set band_free [expr {($core_xh - $core_xl) * ($band_top - $core_yl)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set band_free [expr {$band_free - [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage getMaxDensity] == 0.0 && [ord::dbu_to_microns [$box yMax]] <= $band_top + 0.01} {
-    set band_free [expr {$band_free - [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
-  }
-}
-
-# The ring is held to 40% against 55% elsewhere, so it counts as that much
-# less free area.
+# The ring is held to 40% against the density elsewhere, so it counts as
+# that much less free area.
 set keepout_box [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {ord::dbu_to_microns $value}]
 set ring_box [lmap value [list $xl $yl $xh $yh] {ord::dbu_to_microns $value}]
 set ring_loss [expr {1.0 - 40.0 / (100.0 * $density)}]
 set width [expr {$core_xh - $core_xl}]
-set middle_free [expr {$width * ($core_yh - $band_top) - 22.0 * 22.0 - $ring_loss * (42.0 * 42.0 - 22.0 * 22.0)}]
-set total_area [expr {$other_area + [tcl::mathop::+ {*}[dict values $group_area]]}]
-set strips [expr {max(8.0, ($other_area / $total_area * ($band_free + $middle_free) - $band_free) / $width)}]
+
+# Strips outside the columns
+# Over a payload macro only M6 runs east-west, so the logic that serves
+# every pair (history, port schedules) must sit above the band, not in its
+# channels. Run 019's strips of 4.05 um left it in the band, where nets
+# crossing p1_b1 and p2_b0 overflowed by 1,250. A 12 um strip over the band
+# halved the nets that cross the inner macros inside the band in a trial
+# placement with run 019's pins, but with the pins in data-flow order the
+# logic outside the columns stalled at 54% overflow and diverged, so the
+# strip is 8 um. The strip under the north edge stays 4 um.
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set column_yl [expr {$band_top + round($strips / 2.0 / $row_height) * $row_height}]
-set column_yh [expr {$core_yh - round($strips / 2.0 / $row_height) * $row_height}]
+set column_yl [expr {$band_top + round(8.0 / $row_height) * $row_height}]
+set column_yh [expr {$core_yh - round(4.0 / $row_height) * $row_height}]
 
 # Column edges, stepping east until each column holds its share
 proc overlap {a0 a1 b0 b1} {
@@ -163,7 +158,7 @@ foreach group $groups {
   puts [format "group %d: %d cells, %.1f um2, column x %.2f to %.2f, y %.2f to %.2f" $group \
     [llength [dict get $group_insts $group]] [dict get $group_area $group] $column_xl $column_xh $column_yl $column_yh]
 }
-puts [format "other cells: %.1f um2, strips %.2f um in all, band free %.1f um2" $other_area $strips $band_free]
+puts [format "other cells: %.1f um2" $other_area]
 
 # Pins beside the cells they serve
 # A first placement without pins, stopped after its initial quadratic pass,
