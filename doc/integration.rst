@@ -196,138 +196,75 @@ Pins and edges
 
 Pins sit on the edge of the unit that they face, on M5 on the north and south
 edges and on M4 on the east and west edges, at least two tracks apart. The
-flow fixes only the edge, or for the issue ports a stretch of it, and the
-pin placer orders the pins along it by the placed logic. ``make pin-order``
-writes the result from the final database, one file an edge. Each line gives
-a pin's index, name, direction, layer and position in microns from the die's
-lower-left corner, west to east on the north and south edges and south to
-north on the east and west edges.
+flow places every pin itself, in an order computed from the die, the track
+grid and the macro boxes (``flow/pins.tcl``), and stops if a port has no place
+in that order. ``make pin-order`` writes the result from the final database,
+one file an edge. Each line gives a pin's index, name, direction, layer and
+position in microns from the die's lower-left corner, west to east on the
+north and south edges and south to north on the east and west edges. Every
+bus runs in ascending bit order in that direction.
+
+The spans below are from run 020's floorplan (die 228.744 x 143.100 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 40 10 40
 
    * - edge
-     - ports
-     - placement
-   * - north
-     - ``dispatch_``, ``credit_``, ``wake_``, ``rst_n``, ``clk``
-     - ``clk`` at the middle of the edge, above the root clock gate; the
-       others anywhere along the edge
-   * - south
-     - ``issue_``
-     - each port's pins below its own macro pair, half a micron in from the
-       pair's outer ends: FMA0, FMA1, permute and integer-vector from west
-       to east. The buses are port-major, so port p owns the p-th quarter of
-       each ``issue_`` bus
-   * - east
-     - ``load_``
-     - anywhere along the edge
-   * - west
-     - ``ring_``, ``scan_``, ``test_``
-     - anywhere along the edge
-
-In run 016 (clock-tree database, 224.86 x 140.67 um) the pins fall as in the
-table below. The span is the stretch of the edge that the group's pins take,
-and the distance is the mean distance along the edge from each pin to the
-cell that it drives or is driven by, past buffers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 28 10 22 30
-
-   * - edge
-     - group
+     - group, in order along the edge
      - pins
      - span (um)
-     - distance to its logic (um)
    * - north
-     - dispatch slot 0
-     - 128
-     - 96.8 to 127.7
-     - 3.5
-   * - north
-     - dispatch slot 1
-     - 128
-     - 103.5 to 124.9
-     - 3.9
-   * - north
-     - ``wake_``
-     - 66
-     - 97.2 to 108.9
-     - 73 to 79
-   * - north
-     - ``credit_count``, ``credit_ready``
+     - ``credit_ready``, ``credit_count``
      - 4
-     - 127.8 to 128.1
-     - 34 to 72
+     - 56.1 to 57.4
    * - north
-     - ``rst_n``, ``clk``
-     - 2
-     - 97.4, 112.4
-     - 13.9, 0.9
+     - dispatch slot 0 (``dispatch_uop[126:0]``)
+     - 127
+     - 58.3 to 112.7
+   * - north
+     - ``dispatch_valid[0]``, ``rst_n``, ``clk``, ``dispatch_valid[1]``
+     - 4
+     - 113.2 to 115.3, ``clk`` at 114.4, the middle of the edge
+   * - north
+     - dispatch slot 1 (``dispatch_uop[253:127]``)
+     - 127
+     - 115.7 to 170.2
+   * - north
+     - ``wake_`` broadcasts 0 to 5, each as valid, kind and tag
+     - 66
+     - 171.0 to 199.1
    * - south
-     - FMA0 (port 0)
-     - 115
-     - 36.8 to 47.8 (pair 11.1 to 48.3)
-     - 18.0
-   * - south
-     - FMA1 (port 1)
-     - 115
-     - 91.9 to 102.9 (pair 66.3 to 103.5)
-     - 9.4
-   * - south
-     - permute (port 2)
-     - 115
-     - 122.0 to 132.9 (pair 121.4 to 158.6)
-     - 12.1
-   * - south
-     - integer-vector (port 3)
-     - 115
-     - 177.1 to 188.0 (pair 176.5 to 213.7)
-     - 15.9
+     - FMA0, FMA1, permute, integer-vector: each port's ``issue_valid``,
+       three segment sources, ``issue_payload``, predicate, vector length
+       and destination
+     - 4 x 115
+     - 13.8 to 46.6, 69.9 to 102.7, 126.0 to 158.8, 182.1 to 215.0
    * - east
-     - ``load_``
+     - load channel 0, then channel 1, each as valid, kind, tag and cancel
      - 24
-     - 69.3 to 71.5
-     - 0.9 to 25.9
+     - 31.2 to 42.2
    * - west
-     - ``scan_in``, ``scan_out``, ``scan_en``
-     - 17
-     - 17.4 to 137.0
-     - 1.7
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+       ``ring_update``, ``ring_out``
+     - 6
+     - 31.2 to 33.6
    * - west
-     - ``ring_``, ``test_mode``
-     - 7
-     - 69.8 to 71.1
-     - 42.4 and 5.5
+     - ``test_mode``, ``scan_en``
+     - 2
+     - 85.6 and 86.6
+   * - west
+     - ``scan_in[i]`` and ``scan_out[i]`` at the middle of the i-th eighth
+       of the core
+     - 16
+     - 10.8 to 133.3
 
-Each issue port's pins lie under its own macro pair, and the ports follow
-the macro pairs from west to east, as the data flow asks. Every ``scan_in``
-and ``scan_out`` pin lies next to the end of its chain, and the chains go
-from south to north in index order. The rest does not follow the data flow:
-
-* All 328 north pins lie within 31 um of the 224.9 um edge (x = 96.8 to
-  128.1 um), and the dispatch slots are not in order. Slot 1 takes the
-  middle of that stretch, and slot 0 lies on both sides of it and between its pins. Slot
-  1's bits run from bit 126 at the west to bit 0 at the east, and slot 0's
-  bits are mixed.
-* The ``wake_`` outputs sit among slot 0's pins at x = 97 to 109 um, while
-  the history registers that drive them lie at x = 20 to 36 um, so every
-  wake output crosses some 75 um of the north band. The credit outputs lie
-  72 um from their registers in the same way.
-* No ``issue_`` bus is in bit order. FMA0 and FMA1 keep each bus together
-  with its bits mostly descending; the permute and integer-vector ports
-  interleave their buses. Each port's pins take only 11 um of its 37 um
-  pair, at the end nearer the middle of the die, so some pins lie up to
-  47 um along the edge from their registers (101.7 um for one
-  integer-vector pin).
-* The ``load_`` inputs and the ring ports are packed within 2.2 um at the
-  middle of their edges, in no bit order, and ``load_wake_kind`` and
-  ``load_cancel`` lie 17 to 26 um from their registers.
-
-The pin order will be set again when the routed database exists, and these
-findings are to be checked on it.
+Each issue port's pins lie under its own macro pair, with the payload under
+the channel between the two banks, where both banks' read data leave. The
+dispatch valid bits sit beside ``clk`` because they go straight from the
+port to the dispatch clock gate under it. The load and ring ports sit just
+above the macro band, beside the strip that holds their logic, and the scan
+ports are moved to the ends of their chains when the chains are stitched.
 
 Timing models
 -------------
