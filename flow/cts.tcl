@@ -94,6 +94,29 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Far clock pins
+# Sink clustering leaves a few registers of the free-running clock on one
+# leaf net across half the die (the core reset synchronizer 100 um from its
+# buffer in run 019, with 211.9 ps of slew at its clock pin). Each clock pin
+# whose slew at SS passes 45 ps gets a tree buffer of its own beside it,
+# before the arrivals are measured for the padding. Buffering every long
+# clock wire instead (repair_clock_nets) put 70 ps on the whole tree.
+# The pins are listed before the first edit, since an edited net reads no
+# wire until its parasitics are estimated again.
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > 45.0} {
+    lappend far_pins [sta::sta_to_db_pin $pin]
+  }
+}
+set far_buffers 0
+foreach iterm $far_pins {
+  insert_before $iterm $tree_buffer clkbuf_far_$far_buffers
+  incr far_buffers
+}
+detailed_placement
+estimate_parasitics -placement
 set tree_minutes [minutes $stage_start]
 
 # Tree plan
@@ -269,6 +292,12 @@ set setup_minutes [minutes $setup_start]
 # untimed, as in the sign-off modes that hold it.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# The chain heads' paths from scan_in carry the shift mode's 2 ns input
+# delay, which against this mode's period read as 1,000 ps short of setup
+# and kept their hold cells out (seven pins in run 019). Their setup is timed
+# in the shift mode only, so it is set aside here.
+set_false_path -setup -from [get_ports scan_in*]
 
 # Each failing pin gets delay cells right in front of it, but only as many
 # as its setup slack at SS can carry above the setup floor, so that no hold
@@ -478,7 +507,7 @@ puts $report [format "setup TNS at SS  %s" [sta::format_time [sta::total_negativ
 puts $report [format "hold WNS at FF   %s" [sta::format_time [sta::worst_slack_cmd min] 1]]
 puts $report [format "hold TNS at FF   %s" [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 puts $report ""
-puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding ($builder_delays builder delay buffers removed)"
+puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding, $far_buffers beside far clock pins ($builder_delays builder delay buffers removed)"
 puts $report "setup repair       [expr {$cells_setup - $cells_tree}] cells added on the worst $setup_share% of failing endpoints"
 puts $report [format "    before repair: setup WNS %s, TNS %s" \
   [sta::format_time [lindex $setup_before 0] 1] [sta::format_time [lindex $setup_before 1] 1]]

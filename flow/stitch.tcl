@@ -151,6 +151,56 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   incr start $size
 }
 
+# Clock-gate clusters
+# A hop between flops under different clock gates has no common clock path
+# below the root, so the 5% derate on both branches failed hold at FF on
+# 2,017 of run 019's 3,544 such hops, against 14 of 5,883 hops under one
+# gate, and took some 4,400 hold cells. Inside a strip the flops are
+# therefore visited a gate at a time, each gate's flops in a serpentine of
+# their own, and the nearest gate's run next.
+proc clustered {insts positions} {
+  set members [dict create]
+  foreach inst $insts {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set runs [dict create]
+  dict for {clock flops} $members {
+    dict set runs $clock [serpentine $flops $positions]
+  }
+
+  # Nearest gate next, entered at whichever end of its run is closer
+  set xs [lmap inst $insts {lindex [dict get $positions $inst] 0}]
+  set ys [lmap inst $insts {y_of $positions $inst}]
+  set here [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]
+  set order {}
+  while {[dict size $runs] > 0} {
+    set best ""
+    set best_distance 1e9
+    dict for {clock run} $runs {
+      foreach end [list [lindex $run 0] [lindex $run end]] reversed {0 1} {
+        set distance [distance $here [dict get $positions $end]]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $clock $reversed]
+        }
+      }
+    }
+    lassign $best clock reversed
+    set run [dict get $runs $clock]
+    if {$reversed} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    set here [dict get $positions [lindex $run end]]
+    dict unset runs $clock
+  }
+  return $order
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # Orders
 set orders {}
 for {set strip 0} {$strip < $chain_count} {incr strip} {
@@ -159,7 +209,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set order [serpentine $ring_flops $positions]
     lappend order lockup
   }
-  lappend orders [concat $order [serpentine [lindex $strips $strip] $positions]]
+  lappend orders [concat $order [clustered [lindex $strips $strip] $positions]]
 }
 
 # Synchronizers
@@ -263,6 +313,25 @@ proc scan_gate {name input port_x port_y} {
   return $output
 }
 
+# Long hops
+# A hop longer than 10 um (about 2 fF of wire) would load the functional
+# output of the flop before it, often a loop register, so it is driven by a
+# buffer beside that flop instead.
+set hop_limit 10.0
+set hop_buffers 0
+proc hop_buffer {net inst} {
+  set block [ord::get_db_block]
+  set name scan_hop_buffer_$::hop_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm Y] connect $output
+  incr ::hop_buffers
+  return $output
+}
+
 set chains {}
 set latches {}
 set wire_lengths {}
@@ -311,8 +380,11 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
       set previous_inst $latch
       continue
     }
-    [$element findITerm SI] connect $previous
     set xy [dict get $positions $element]
+    if {[distance $previous_xy $xy] > $hop_limit && [string match SDF* [[$previous_inst getMaster] getName]]} {
+      set previous [hop_buffer $previous $previous_inst]
+    }
+    [$element findITerm SI] connect $previous
     set length [expr {$length + abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
     set previous_xy $xy
     set output [$element findITerm QN]
@@ -339,6 +411,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set port_y [ord::microns_to_dbu [expr {min(max($out_y, $core_yl), $core_yh - 0.27)}]]
   set tie_net [[$driver findITerm A] getNet]
   [$driver findITerm A] disconnect
+  if {[distance $previous_xy [list [microns $port_x] $out_y]] > $hop_limit} {
+    set previous [hop_buffer $previous $previous_inst]
+  }
   [$driver findITerm A] connect [scan_gate scan_out_gate_$chain $previous $port_x $port_y]
   $driver setLocation $port_x $port_y
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
@@ -412,6 +487,7 @@ foreach entry $chains length $wire_lengths {
 puts $report ""
 puts $report "flops stitched      $stitched (clk [llength [dict get $domains clk]], ring_clk [llength $ring_flops])"
 puts $report "length spread       $spread flops"
+puts $report "hop buffers         $hop_buffers on hops longer than [format %.0f $hop_limit] um"
 puts $report "lockup latches      [join $latches]"
 puts $report "ring_clk flops      chain $ring_strip, ahead of its lockup latch"
 puts $report "plain flops         $plain (reset synchronizers, not on a chain)"
