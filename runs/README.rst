@@ -210,6 +210,16 @@ them.
      - n/a
      - 108,822 placed
      - 14,611 placed
+   * - 020
+     - 7176193
+     - global route; detailed routing not started
+     - -63.6 (placement), -119.8 (tree), -435.4 (global route)
+     - -8.1 (placement), -51.4 (tree), -409.3 (global route)
+     - -7.6 at FF (tree), -35.5 at FF (global route)
+     - 355 (ten iterations)
+     - n/a
+     - 108,741 placed
+     - 14,661 placed
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -217,5 +227,6 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``008_power_ratios.rst`` (power only, no table row),
 ``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
 ``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``, ``015_place_40k.rst``, ``016_cts_40l.rst``,
-``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``.
+``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
+``020_route_40o.rst``.
 Pictures are in ``images/``.
