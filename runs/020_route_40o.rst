@@ -135,6 +135,25 @@ stage with the present scripts needed 1,529 hold cells against 4,889 and
 left hold at FF at -20.0 ps, with every port register within 19.0 ps of
 the mean. The trial's tree had the same arrivals as run 019's.
 
+Power
+-----
+
+``make power-ratios`` on the clock-tree netlist with placement wires
+(``ODB`` set to the clock-tree database), from ``power_ratios.txt``::
+
+   corner  run            internal  switching   leakage     total  of full load  limit
+   SS      idle              0.639      0.483     3.443     4.565    19.9% over    15%
+   SS      quarter           5.333      3.332     3.242    11.907    51.9% over  (45%)
+   SS      quarter_mix       5.095      3.162     3.257    11.514    50.2% over    45%
+   SS      workload         11.761      8.177     3.012    22.950
+   TT      idle              0.788      0.620     0.514     1.922     7.7%         15%
+   TT      quarter_mix       6.134      4.047     0.489    10.669    42.8%         45%
+
+Leakage at SS fell by about 9% against run 019 with the hold cells, and
+still sets the SS ratios. Internal power at idle rose from 0.429 to
+0.639 mW, which includes the cycle that the root gate now stays open after
+its last term; this was not traced further.
+
 What failed or was not checked
 ------------------------------
 

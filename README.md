@@ -52,7 +52,7 @@ about a period with extracted wires.
 | keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges (run 020's floorplan) | 020, floorplan check |
 | instances | about 50,000 planned, 100,000 ceiling | 97,485 synthesized, 108,741 placed and 113,218 after the clock tree (run 020), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 020, 011 |
 | scan chains within 10 flops | balanced | 8 chains of 1,179 to 1,181 flops, one lockup latch, 685 buffers on hops over 10 um (run 020); all shift through on run 011's final netlist (873 or 874 a chain) | 020, 011, `scripts/scan_shift.py` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 20.1%, `quarter_mix` 50.4% (the fixed-rate `quarter` 52.2%) at SS, and 6.7%, 42.4% (44.4%) at TT, on run 019's clock-tree netlist with placement wires; leakage is 3.3 to 3.8 mW of every SS figure (full load 23.0 mW); run 011's final netlist gave 14.9% and 52.3% at SS | 019, 011, `scripts/power_ratios.py` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 19.9%, `quarter_mix` 50.2% (the fixed-rate `quarter` 51.9%) at SS, and 7.7%, 42.8% (44.8%) at TT, on run 020's clock-tree netlist with placement wires; leakage is 3.0 to 3.4 mW of every SS figure (full load 23.0 mW); run 019: 20.1% and 50.4% at SS; run 011's final netlist gave 14.9% and 52.3% at SS | 020, 019, 011, `scripts/power_ratios.py` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
 | static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
 | routing, DRC, LVS | clean | global routes overflow by 355 after ten iterations, all round the keep-out, and by 464 after repair (run 020; 2,455 in run 019); run 011: signoff routing 40,022 shorts, DRC spacing errors, LVS 2,581 shorts | 020, 019, 011 |
