@@ -111,9 +111,47 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set far_buffers 0
+set near_buffers 0
+set far_nets [dict create]
 foreach iterm $far_pins {
+  dict set far_nets [$iterm getNet] 1
   insert_before $iterm $tree_buffer clkbuf_far_$far_buffers
   incr far_buffers
+}
+
+# The padding goes in front of tree buffers and gates only, so the
+# registers left on a leaf beside far-pin buffers could not be padded (run
+# 020: a dispatch leaf's own registers stayed 88.6 ps early). They move
+# behind one buffer of their own at their centre.
+foreach net [dict keys $far_nets] {
+  set near {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf_far_* [[$iterm getInst] getName]]} {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $near {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clkbuf_near_$near_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+  $buffer setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $near {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr near_buffers
 }
 detailed_placement
 estimate_parasitics -placement
@@ -507,7 +545,7 @@ puts $report [format "setup TNS at SS  %s" [sta::format_time [sta::total_negativ
 puts $report [format "hold WNS at FF   %s" [sta::format_time [sta::worst_slack_cmd min] 1]]
 puts $report [format "hold TNS at FF   %s" [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 puts $report ""
-puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding, $far_buffers beside far clock pins ($builder_delays builder delay buffers removed)"
+puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding, $far_buffers beside far clock pins and $near_buffers for the rest of their leaves ($builder_delays builder delay buffers removed)"
 puts $report "setup repair       [expr {$cells_setup - $cells_tree}] cells added on the worst $setup_share% of failing endpoints"
 puts $report [format "    before repair: setup WNS %s, TNS %s" \
   [sta::format_time [lindex $setup_before 0] 1] [sta::format_time [lindex $setup_before 1] 1]]

@@ -131,7 +131,7 @@ through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
 and the share of flops behind clock gates. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 15 to 20 minutes (17.7 minutes on dfcef7a, beside flow runs at eight threads).
+took 15 to 20 minutes (about 15 minutes on c9f6038, beside flow runs at eight threads).
 
 ## Building
 
