@@ -378,6 +378,11 @@ together and no gate is clocked early against flops other than its own. The
 pads (BUFx4f and BUFx12f) scale from SS to FF as the tree's buffers do, so a
 branch balanced at SS stays balanced at FF. The free-running branch, the
 dispatch gate's branch and the root gate's branch meet the same target.
+Before the padding, a register whose clock pin sees more than 45 ps of slew
+at SS (the builder sometimes leaves one 100 um from its leaf buffer) gets a
+tree buffer of its own beside it, and the other registers of that leaf move
+behind one buffer at their centre, so that every branch of the leaf can be
+padded.
 
 Each leaf gate keeps the lead that its own subtree gives it, about 90 to
 145 ps at SS, and the root gate about 400 ps. Run 019 showed what that lead
