@@ -1,5 +1,5 @@
-Run 020: registered root gate enable, band strip, gate-ordered chains
-====================================================================
+Runs 020 and 021: registered root gate enable, band strip, gate-ordered chains
+=============================================================================
 
 RTL of 7176193 (the root clock gate's enable registered), flow of c9f6038,
 synthesized, placed, stitched, given its clock tree and routed globally at
@@ -173,3 +173,68 @@ placement is held to by 4.6 ps, and the routes still overflow, so detailed
 routing was not started. Hold on the repaired global routes is -120.5 ps
 at FF and was not traced. After placement 1,039 pins are over the 320 ps
 slew limit (run 019: 1,775), before the clock tree and routing repair.
+
+Run 021: the far pins' leaves padded
+------------------------------------
+
+Run 020's placed and stitched database, given its clock tree again with the
+clock stage of 5cb646d and routed globally, at eight threads. The registers
+left on a leaf beside far-pin buffers move behind one buffer of their own at
+their centre, so that the padding reaches every branch of the leaf. The
+same stage at four threads, as a trial, gave the same tree and timing.
+From ``reports/cts.txt``, ``reports/global_route.txt`` and
+``reports/global_repair.txt``::
+
+   clk SS 9415 registers, mean 467.7, min 451.8, max 488.6
+   SS  869 port registers from -13.7 to +14.7 ps of the mean, 0 more than 58.8 ps
+   FAIL loop clock skew 24.9 ps, allowance 20.0 ps
+   clock slew at register pins, worst of SS FF: 42.4 ps
+   setup WNS at SS  -116.4 (after the clock tree)
+   hold WNS at FF   -5.3, 1414 hold cells, 5 on paths under 50 ps of setup
+   clock tree       61 beside far clock pins and 6 for the rest of their leaves
+   Total  4536096  2440429  53.80%  12 / 13 / 364
+   setup WNS at SS  -484.5 ps (global routes)
+   hold WNS at FF   -124.8 ps (global routes)
+   setup WNS at SS  -359.5 ps, hold WNS at FF -58.3 ps, overflow 428 (after repair)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - register arrivals at SS (ps)
+     - port registers from the mean (ps)
+     - loop skew (ps)
+     - worst clock slew (ps)
+     - setup after the tree (ps)
+     - hold cells
+   * - 019
+     - 495.5 to 531.1
+     - -16.5 to +17.2
+     - 23.6
+     - 211.9
+     - -238.0
+     - 4,889
+   * - 020
+     - 379.4 to 489.0
+     - -88.6 to +14.3
+     - 44.6
+     - 62.7
+     - -119.8
+     - 1,431
+   * - 021
+     - 451.8 to 488.6
+     - -13.7 to +14.7
+     - 24.9
+     - 42.4
+     - -116.4
+     - 1,414
+
+Every port register is back inside the window, and the loop's registers
+spread over 24.9 ps at SS (15.8 ps at FF), still over the plan's 20 ps.
+The tree has 113,162 cells against run 020's 113,218. On the global routes
+run 021 reads -484.5 ps of setup and -124.8 ps of hold against run 020's
+-435.4 and -35.5 ps, at an overflow of 364 against 355, all of it again
+round the keep-out. After repair and the second route it is the better of
+the two (-359.5 ps against -375.5, hold -58.3 against -120.5, overflow 428
+against 464), and its worst path is again the allocation compare. Neither
+hold figure on the global routes was traced.

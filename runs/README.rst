@@ -220,6 +220,16 @@ them.
      - n/a
      - 108,741 placed
      - 14,661 placed
+   * - 021
+     - 5cb646d
+     - global route from run 020's placement; detailed routing not started
+     - -116.4 (tree), -484.5 (global route), -359.5 (repaired)
+     - -52.3 (tree), -420.1 (global route), -313.4 (repaired)
+     - -5.3 at FF (tree), -124.8 at FF (global route), -58.3 (repaired)
+     - 364 (ten iterations)
+     - n/a
+     - 113,162 after the tree
+     - n/a
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -228,5 +238,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``009_place_route_trial.rst``, ``010_congestion_trials.rst``, ``011_route_40g.rst``,
 ``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``, ``015_place_40k.rst``, ``016_cts_40l.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
-``020_route_40o.rst``.
+``020_route_40o.rst`` (runs 020 and 021).
 Pictures are in ``images/``.
