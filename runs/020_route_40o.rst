@@ -19,11 +19,12 @@ Run 019 left four things that its reports pin down.
   (kept in the build cache) found that over a macro only M6 runs east and
   west, and that global placement had put the history (2,103 of its 3,114
   cells) and the port schedules (2,106 of 2,362) into the band, because the
-  group columns began 4 um above it. The flow's global placement alone
-  routes with no overflow; the place stage's buffer trees and repeaters
-  carry the rest.
-* 4,889 hold cells, 2,857 of them in front of scan inputs and 1,609 more in
-  chains that end there. Scan hops between flops of different clock gates
+  group columns began 4 um above it. The flow's global placement alone,
+  wirelength-driven and without the place stage, routed with no overflow
+  in a trial global route; the place stage's buffer trees and repeaters,
+  its timing repair and its Vt rounds carry the rest.
+* 4,889 hold cells, 2,857 of them in front of scan inputs and 1,609 more
+  that feed other hold cells. Scan hops between flops of different clock gates
   share no clock path below the root, so the 5% derate on both branches cost
   hold at FF: 2,017 of the 3,544 such hops failed, against 14 of 5,883 hops
   under one gate.
@@ -122,18 +123,18 @@ Every fix acted where it was aimed. The root gate is gone from the worst
 paths. The worst endpoints after placement and after the tree are now all
 the allocation compare, from a dispatch register through the compare with
 every queued producer and the OR across the four groups to the standing
-flop of the entry being written (-63.6 ps placed, -119.8 ps after the tree,
-with the dispatch gate's branch clocked up to 88 ps early). On the repaired
+flop of the entry being written (-63.6 ps placed, -119.8 ps after the
+tree). On the repaired
 global routes the worst path runs from a standing flop through the grant
 and the broadcast valid to the history (-375.5 ps). The overflow left sits
 round the keep-out only (86 to 107 a 20 um square at x = 80 to 120 um,
 y = 60 to 100 um); the macro band is clean. Setup on the global routes is
 better by 292 ps than run 019's, and after repair by 175 ps.
 
-On run 019's placement, as a trial of the stitching alone, the clock-tree
-stage with the present scripts needed 1,529 hold cells against 4,889 and
-left hold at FF at -20.0 ps, with every port register within 19.0 ps of
-the mean. The trial's tree had the same arrivals as run 019's.
+On run 019's placement, as a trial of the stitching alone, run 020's
+clock-tree stage needed 1,529 hold cells against 4,889 and left hold at FF
+at -20.0 ps, with every port register within 19.0 ps of the mean and
+register arrivals of 498.5 to 533.0 ps at SS (run 019: 495.5 to 531.1).
 
 Power
 -----
@@ -151,8 +152,8 @@ Power
 
 Leakage at SS fell by about 9% against run 019 with the hold cells, and
 still sets the SS ratios. Internal power at idle rose from 0.429 to
-0.639 mW, which includes the cycle that the root gate now stays open after
-its last term; this was not traced further.
+0.639 mW. The root gate now stays open for a cycle after its last term,
+but whether that explains the rise was not traced.
 
 What failed or was not checked
 ------------------------------
