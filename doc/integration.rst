@@ -79,7 +79,11 @@ synchronizer on the clock of its domain. When ``rst_n`` is high at the rising
 edges of ``clk`` that end cycles t and t+1, cycle t+2 is the first cycle out
 of reset. ``ring_rst_n`` is released alike on ``ring_clk``, and through a
 second synchronizer on ``clk`` for the BIST controller. Either reset may be
-asserted alone, and the other domain then carries on.
+asserted alone, and the other domain then carries on. The queue's gated
+registers take the reset from the second rising edge of ``clk`` after it is
+asserted, once the root clock gate has opened, and the synchronizer holds it
+for two edges after release, so a pulse of any length resets them as long as
+``clk`` runs.
 
 .. list-table::
    :header-rows: 1
