@@ -13,21 +13,34 @@ proc minutes {start} {
   return [format "%.1f" [expr {([clock seconds] - $start) / 60.0}]]
 }
 
-# Buffer in front of one pin
-# The new cell sits on the pin's instance and takes over the pin's net, so
-# the pin alone sees the extra delay.
-proc insert_before {iterm master name} {
+# Buffer in front of pins of one net
+# The new cell sits at the centre of the pins' instances and takes over
+# their net, so these pins alone see the extra delay.
+proc insert_before_pins {iterms master name} {
   set block [ord::get_db_block]
-  set net [$iterm getNet]
-  $iterm disconnect
+  set net [[lindex $iterms 0] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block ${name}_y]
   [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+proc insert_before {iterm master name} {
+  return [insert_before_pins [list $iterm] $master $name]
 }
 
 # BUFx12-class buffers throughout, since clock wires are estimated on M5,
@@ -130,28 +143,10 @@ foreach net [dict keys $far_nets] {
       lappend near $iterm
     }
   }
-  if {[llength $near] == 0} {
-    continue
+  if {[llength $near] > 0} {
+    insert_before_pins $near $tree_buffer clkbuf_near_$near_buffers
+    incr near_buffers
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $near {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set name clkbuf_near_$near_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
-  $buffer setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block ${name}_y]
-  [$buffer findITerm Y] connect $output
-  foreach iterm $near {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  incr near_buffers
 }
 detailed_placement
 estimate_parasitics -placement

@@ -385,7 +385,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
       set previous [hop_buffer $previous $previous_inst]
     }
     [$element findITerm SI] connect $previous
-    set length [expr {$length + abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+    set length [expr {$length + [distance $previous_xy $xy]}]
     set previous_xy $xy
     set output [$element findITerm QN]
     set previous [$output getNet]
