@@ -38,25 +38,25 @@ wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -63.6 ps placed (TNS -8.1 ns, run 020), -116.4 ps after the clock tree, -484.5 ps on the global routes and -359.5 ps after repair on them and a second route (run 021); run 019: -101.9, -238.0, -727.7 and -550.8 ps; -1,231.9 ps with extracted wires (run 011) | 021, 020, 019, 011 |
-| hold at FF | WNS >= 0 | -5.3 ps after the clock tree with 1,414 hold cells, 20 pins left short where setup could not carry more, -124.8 ps on the global routes and -58.3 ps after repair on them (run 021); run 019: -15.8 ps with 4,889 hold cells; -99.5 ps with extracted wires (run 011) | 021, 019, 011 |
-| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles | bench `workload` on the RTL of 9ca681c |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains`, signoff gatesim (run 011) |
-| latency with ready sources | 6 cycles at most | 5 cycles | every bench run (model comparison) |
-| SLVT share of instances | 25% at most | 17.5% placed, 16.8% after the clock tree (run 020); 8.8% in the final database (run 011) | 020, 011, `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.35% (9,287 of 9,443) in the synthesized netlist (run 020); 97.55% in the final netlist (run 011) | 020, 011, `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -13.7 to +14.7 ps of the mean at SS and -10.7 to +23.6 ps at FF after the clock tree (run 021); run 020: eight registers outside 58.8 ps; signoff clocks passed the window with extracted wires and failed clock slew (189 pins, run 011) | 021, 020, 011 |
-| clock skew across the loop's registers | 20 ps (timing budget) | 24.9 ps at SS, 15.8 ps at FF over 2,084 registers (run 021); 44.6 ps in run 020, 23.6 ps in run 019 | 021, `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 228.85 x 143.10 um, 32,749 um2 | 020 |
-| utilization at the floorplan | 46% | 45.98% | 020 |
-| die aspect | 1.6:1 | 1.599:1 | 020 |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges (run 020's floorplan) | 020, floorplan check |
-| instances | about 50,000 planned, 100,000 ceiling | 97,485 synthesized and 108,741 placed (run 020), 113,162 after the clock tree (run 021), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 020, 021, 011 |
-| scan chains within 10 flops | balanced | 8 chains of 1,179 to 1,181 flops, one lockup latch, 685 buffers on hops over 10 um (run 020); all shift through on run 011's final netlist (873 or 874 a chain) | 020, 011, `scripts/scan_shift.py` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 19.9%, `quarter_mix` 50.2% (the fixed-rate `quarter` 51.9%) at SS, and 7.7%, 42.8% (44.8%) at TT, on run 020's clock-tree netlist with placement wires; leakage is 3.0 to 3.4 mW of every SS figure (full load 23.0 mW); run 019: 20.1% and 50.4% at SS; run 011's final netlist gave 14.9% and 52.3% at SS | 020, 019, 011, `scripts/power_ratios.py` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist | 011, `scripts/four_state.py` |
-| static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 |
-| routing, DRC, LVS | clean | global routes overflow by 364 after ten iterations, all round the keep-out, and by 428 after repair (run 021; 355 in run 020, 2,455 in run 019); run 011: signoff routing 40,022 shorts, DRC spacing errors, LVS 2,581 shorts | 021, 020, 019, 011 |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -63.6 ps placed (TNS -8.1 ns, run 020), -116.4 ps after the clock tree, -484.5 ps on the global routes and -359.5 ps after repair on them and a second route (run 021); run 019: -101.9, -238.0, -727.7 and -550.8 ps; -1,231.9 ps with extracted wires (run 011) | 021 (5cb646d), 020 (c9f6038), 019 (52b0ef6), 011 (ccbf1a2) |
+| hold at FF | WNS >= 0 | -5.3 ps after the clock tree with 1,414 hold cells, 20 pins left short where setup could not carry more, -124.8 ps on the global routes and -58.3 ps after repair on them (run 021); run 019: -15.8 ps with 4,889 hold cells; -99.5 ps with extracted wires (run 011) | 021 (5cb646d), 019 (52b0ef6), 011 (ccbf1a2) |
+| full-load issue rate | 2.0 issues a cycle | 1.996 (11 stall cycles in 3,444), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles | bench `workload` on the RTL of 7176193 (as on 9ca681c) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on both netlists | bench `chains` on the RTL of 7176193, signoff gatesim (run 011, ccbf1a2) |
+| latency with ready sources | 6 cycles at most | 5 cycles | every bench run on the RTL of 7176193 (model comparison) |
+| SLVT share of instances | 25% at most | 17.5% placed, 16.8% after the clock tree (run 020); 8.8% in the final database (run 011) | 020 (c9f6038), 011 (ccbf1a2), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.35% (9,287 of 9,443) in the synthesized netlist (run 020); 97.55% in the final netlist (run 011) | 020 (c9f6038), 011 (ccbf1a2), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -13.7 to +14.7 ps of the mean at SS and -10.7 to +23.6 ps at FF after the clock tree (run 021); run 020: eight registers outside 58.8 ps; signoff clocks passed the window with extracted wires and failed clock slew (189 pins, run 011) | 021 (5cb646d), 020 (c9f6038), 011 (ccbf1a2) |
+| clock skew across the loop's registers | 20 ps (timing budget) | 24.9 ps at SS, 15.8 ps at FF over 2,084 registers (run 021); 44.6 ps in run 020, 23.6 ps in run 019 | 021 (5cb646d), `scripts/clock_skew.tcl` |
+| die area | 33,000 um2 at most | 228.85 x 143.10 um, 32,749 um2 | 020 (c9f6038) |
+| utilization at the floorplan | 46% | 45.98% | 020 (c9f6038) |
+| die aspect | 1.6:1 | 1.599:1 | 020 (c9f6038) |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges (run 020's floorplan) | 020 (c9f6038), floorplan check |
+| instances | about 50,000 planned, 100,000 ceiling | 97,485 synthesized and 108,741 placed (run 020), 113,162 after the clock tree (run 021), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 020 (c9f6038), 021 (5cb646d), 011 (ccbf1a2) |
+| scan chains within 10 flops | balanced | 8 chains of 1,179 to 1,181 flops, one lockup latch, 685 buffers on hops over 10 um (run 020); all shift through on run 011's final netlist (873 or 874 a chain) | 020 (c9f6038), 011 (ccbf1a2), `scripts/scan_shift.py` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 19.9%, `quarter_mix` 50.2% (the fixed-rate `quarter` 51.9%) at SS, and 7.7%, 42.8% (44.8%) at TT, on run 020's clock-tree netlist with placement wires; leakage is 3.0 to 3.4 mW of every SS figure (full load 23.0 mW); run 019: 20.1% and 50.4% at SS; run 011's final netlist gave 14.9% and 52.3% at SS | 020 (c9f6038), 019 (52b0ef6), 011 (ccbf1a2), `scripts/power_ratios.py` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist | 011 (ccbf1a2), `scripts/four_state.py` |
+| static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 (ccbf1a2) |
+| routing, DRC, LVS | clean | global routes overflow by 364 after ten iterations, all round the keep-out, and by 428 after repair (run 021; 355 in run 020, 2,455 in run 019); run 011: signoff routing 40,022 shorts, DRC spacing errors, LVS 2,581 shorts | 021 (5cb646d), 020 (c9f6038), 019 (52b0ef6), 011 (ccbf1a2) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
