@@ -12,6 +12,7 @@
     "rtl/cuesta_iq_bist_port.sv",
     "rtl/cuesta_iq_entry.sv",
     "rtl/cuesta_iq_group.sv",
+    "rtl/cuesta_iq_producer_table.sv",
     "rtl/cuesta_iq_port_schedule.sv",
     "rtl/cuesta_iq_array.sv",
     "rtl/cuesta_iq_free_list.sv",

@@ -487,3 +487,66 @@ but the specification did not state, and the specification now states them.
      - the age rows and fields are data qualified by the valid bit, with no
        reset; the specification says so
      - none needed
+
+Review of the producer table
+----------------------------
+
+The producer table moved the allocation compare out of the groups (the
+specification's section "Producer table"). It was reviewed from the
+specification, the interface document and the RTL, by reading and by a
+lockstep simulation of the previous and the new RTL (Verilator, 15 runs of
+100,000 random cycles with two-slot allocation, small tag spaces, resets
+and stray ``scan_en`` pulses), which found no difference at the ports or in
+the producer vectors and fast-source bits. The signoff bench passed 16 of 16
+on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV3-1
+     - In run 022's global placement the table sat in the strip over the
+       macro band (y 12 to 37 um), 110 um from the dispatch registers, so
+       the change could not shorten the path it was made for
+     - serious
+     - the strip under the north edge is deepened by the table's area, and
+       synthesis names the table's cells so that placement can report
+       where they went
+     - run 023's global placement log and placed paths
+   * - RV3-2
+     - The table adds 207 um2 of cells, past the 12,350 um2 that a 33,000
+       um2 die holds at 46%
+     - serious
+     - the floorplan keeps the largest die under 33,000 um2 and runs at
+       46.37%; the specification's Floorplan and Size sections record it
+     - the floorplan check (46 +- 0.5%) and the die-area goal
+   * - RV3-3
+     - The copy check alone does not cover the compare, the kind decode or
+       the pair column
+     - minor
+     - the array also asserts that the table's producer vectors and
+       fast-source bits equal a compare formed from the entries' own fields;
+       a table that dropped the predicate sources from slot 0's vector
+       failed it in 10 of 12 bench runs, and one that wrote slot 0's tag for
+       either slot failed the copy check in 11 of 12
+     - every bench run
+   * - RV3-4
+     - Scan shift loads the copies with the chain's data, and nothing said
+       that a reset must follow
+     - minor
+     - the specification's reset paragraph says so, for the copies as for
+       the entries' fields and rows
+     - none needed
+   * - RV3-5
+     - In a four-state simulation the copy check would fail on a micro-op
+       without a destination whose kind and tag are unknown
+     - minor
+     - the check compares the kind and tag only where the broadcast flag
+       is set, as the compare reads them
+     - every bench run
+

@@ -96,7 +96,8 @@ on its own outputs.
 Each entry has a producer row of ``ENTRIES`` bits. At allocation every source
 that is not ready with an empty mask is compared with the destinations of the valid entries that
 broadcast in their grant cycle (latency 1, no occupancy, a destination), and a
-source in slot 1 also with that of slot 0. A source that hits sets the
+source in slot 1 also with that of slot 0. The compare runs in the producer
+table (section "Producer table"), not in the entries. A source that hits sets the
 producer's bit in the row and is written ready with no mask, so only the row
 decides when it wakes. A tag has one producer at a time (interface document,
 section "Wake export"), so no other broadcast could wake such a source. Entry j drives one column to every row, which is low in
@@ -210,8 +211,8 @@ The entries form four groups of ten by index (``GROUPS`` and
 ``GROUP_ENTRIES`` in the package), entries 0 to 9 in group 0 and 30 to 39 in
 group 3. Each group is one ``cuesta_iq_group`` module
 (``u_array.g_group[g].u_group``) and one column of the die, group 0 at the
-west. A group holds its ten entries with their allocation decode, compare-tag
-choice and producer compare, and forms for each port the one-hot read of its
+west. A group holds its ten entries with their allocation decode and compare-tag
+choice, and forms for each port the one-hot read of its
 own entries:
 
 * the grant fields: class one-hot, occupancy, cancel hit, broadcast-now,
@@ -236,8 +237,8 @@ These signals still span the array:
   vector of producers that leave the read stage unkilled;
 * the cancel and mask-retire bits, and the valid bits to the free list and
   the root gate's enable;
-* the allocation compare's producer vectors and the allocation's older
-  vectors;
+* the producer table's producer vectors and fast-source bits, the entries'
+  valid bits to the table, and the allocation's older vectors;
 * the six broadcasts;
 * the dispatch data, the allocation index and the entries' port codes;
 * each port's masks, guard and kill bits;
@@ -275,6 +276,38 @@ entries could be granted together. The rows of valid entries on the other
 ports clear columns 2 and 38 as well, since either entry may have left a bit
 there from an earlier micro-op on their port, and that bit would now hold
 them back behind a permute candidate.
+
+Producer table
+~~~~~~~~~~~~~~
+
+The producer table (``u_array.u_producer_table``, module
+``cuesta_iq_producer_table``) forms the allocation compare of each new
+source with the queued latency-1 producers. For every entry it holds a copy
+of what that compare reads: whether the entry broadcasts in its grant cycle,
+and its destination's kind and tag, 11 flops behind one clock gate per
+entry. The copy is written by the same allocation as the entry, and the
+entry's valid bit, which the table takes from the groups, qualifies it, so
+the table needs no reset and no clear. The table compares the two slots'
+sources with all 40 copies and forms each slot's producer vector (slot 1's
+vector also takes slot 0's entry when slot 0 is its producer, from the
+array's pair compare) and each source's fast-source bit. These are not
+qualified by the slot's valid bit, since only an allocating entry takes
+them. The array ORs in the pair compare's sources and sends the results to
+every entry. Placement keeps the table in the strip under the north edge,
+below the dispatch registers (section "Floorplan").
+
+The compare was first formed in the groups, each entry against every
+incoming source, so the source tags crossed the die to all four columns,
+each group ORed its hits and the array ORed the groups before the result
+crossed back to the entry being written. That was the worst path after
+placement and after the tree in runs 019 to 021 (run 021 in the run
+record of runs 020 and 021: -116.4 ps after the tree, the allocation
+compare). In the table the compare and its OR lie together under the
+dispatch pins. The array checks the table with assertions: the copy equals
+the entry's broadcast flag while the entry is valid (and its kind and tag
+where the flag is set), and the table's producer vectors and fast-source
+bits equal a compare formed from the entries' own fields. The behaviour at
+the ports is unchanged cycle for cycle.
 
 Reservations and the guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,8 +433,10 @@ setup slack at SS.
 The kit has no scan flop with an asynchronous reset, so every flop that holds
 control state takes its domain's synchronized reset synchronously. Pure data
 flops that a valid bit qualifies (dispatch data, history tags, issue payload)
-have no reset, and neither do the entries' age rows and fields, which the
-entry's valid bit qualifies and allocation writes whole. Only the two flops of each reset
+have no reset, and neither do the entries' age rows and fields, nor the
+producer table's copies, which the entry's valid bit qualifies and
+allocation writes whole. Scan shift loads all of these with the chain's
+data, so a core reset must follow a scan test before dispatch resumes. Only the two flops of each reset
 synchronizer are asynchronous, and ``test_mode`` bypasses them. There are
 three synchronizers: ``rst_n`` and ``ring_rst_n`` on ``clk`` (the second resets
 the BIST controller) and ``ring_rst_n`` on ``ring_clk``. The gated flops take
@@ -477,7 +512,11 @@ keep-out 484 um2, so its core needs 30,042 um2 and its die is 224.86 x
 140.67 um (1.598:1, 31,630 um2) at 45.96%. The revised array synthesizes to
 12,220.1 um2 of cells (run 019), so its die is 228.74 x 143.10 um (1.598:1,
 32,733 um2) at 45.96%. The die may be at most 33,000 um2, which by the same
-formula allows about 12,350 um2 of synthesized cells.
+formula allows about 12,350 um2 of synthesized cells. A netlist that needs
+more keeps the largest 1.6:1 die under 33,000 um2, with the core rounded
+down to rows and sites, and runs at a higher utilization. The producer
+table brings the cells to 12,440.4 um2 (run 022), so the die is 229.77 x
+143.37 um (32,942 um2) at 46.37%, inside the floorplan check's 46 +- 0.5%.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +530,8 @@ formula allows about 12,350 um2 of synthesized cells.
        edges face a shared channel with that port's read address, payload and
        issue registers, and the port's ``issue_`` pins right below
    * - north band
-     - dispatch input registers, free list, credit and wake outputs, history,
-       root gate at the ``clk`` pin
+     - dispatch input registers, producer table, free list, credit and wake
+       outputs, history, root gate at the ``clk`` pin
    * - middle
      - the entries, as four group columns (below); the drivers of the
        broadcasts and partial reads beside the keep-out, since only M7
@@ -534,9 +573,13 @@ and the macro band's channels. Over a macro only M6 runs east and west, so
 the logic that serves every pair must not sit in the band. Run 019's strips
 of 4 um each left the history and the port schedules in the band's gaps,
 where the nets that cross the two middle macros overflowed by 1,250. The
-strip over the band is therefore 8 um and the one under the north edge 4 um.
+strip over the band is therefore 8 um.
 A 12 um strip, which halved those crossings in a trial, stalled global
-placement with the pins in data-flow order.
+placement with the pins in data-flow order. The strip under the north edge
+is 4 um deeper than the producer table's cell area needs at the 60%
+target across the core's width. With 4 um alone (run 022) the table went to
+the strip over the band, 110 um from the dispatch registers whose tags it
+compares.
 In run 020 the groups take 2,639 to 2,642 um2 each and the rest 1,788 um2,
 and the columns are 53.9, 63.1 (with the keep-out), 53.9 and 53.7 um wide
 and 98.6 um tall. Note that the global placer charges every blockage to
@@ -665,3 +708,7 @@ gates, to cost about 3,000 cells more than the triangle. The revised array
 synthesizes to 97,658 cells with 9,442 flops (run 019), 6,098 cells and 768
 flops more than run 016, for 4% more cell area. The groups hold 81,067 of
 those cells after the synthesis buffers are removed.
+The producer table adds 440 flops, 40 clock gates and their write
+multiplexers, and takes the comparators from the groups, so run 022
+synthesizes to 98,767 cells with 9,883 flops and 12,440.4 um2 of cells,
+207 um2 more than run 020.

@@ -161,7 +161,8 @@ module cuesta_iq_array #(
   // producer is a queued latency-1 micro-op with a destination, or the
   // latency-1 micro-op of slot 0 in the same cycle, takes that producer's
   // column in its entry's row and is written ready, so that only the row
-  // holds it back. The groups compare against the queued producers. A
+  // holds it back. The producer table compares against the queued
+  // producers. A
   // producer that leaves the read stage now has broadcast already, and the
   // history match covers it. Its column is dropped in the row itself, so
   // that the cancel behind the read stage's kill never passes through this
@@ -198,9 +199,13 @@ module cuesta_iq_array #(
   logic [ENTRIES-1:0][ENTRIES-1:0] age_rows;
   logic [ENTRIES-1:0][3:0] entry_port;
 
+  // producer table results, and the fields that it copies from the entries
+  logic [1:0][4:0] table_fast;
+  logic [1:0][4:0] table_held;
+  logic [ENTRIES-1:0][10:0] table_copy;
+  logic [ENTRIES-1:0][10:0] producer_fields;
+
   // per-group results
-  logic [GROUPS-1:0][1:0][4:0] group_fast;
-  logic [GROUPS-1:0][1:0][4:0] group_held;
   logic [GROUPS-1:0][3:0] group_grant;
   logic [GROUPS-1:0][3:0][GRANT_FIELD_BITS-1:0] group_granted;
   logic [GROUPS-1:0][3:0][READ_FIELD_BITS-1:0] group_read;
@@ -237,7 +242,6 @@ module cuesta_iq_array #(
       .alloc_dest_tag   (alloc_dest_tag),
       .alloc_ready      (entry_ready),
       .alloc_mask       (alloc_mask),
-      .pair_producer    (pair_producer),
       .pair_same_port   (pair_same_port),
       .alloc_producers  (alloc_producers),
       .alloc_older      (alloc_older),
@@ -265,10 +269,7 @@ module cuesta_iq_array #(
       .grant            (grants[FIRST +: GROUP_ENTRIES]),
       .keep             (producer_keep[FIRST +: GROUP_ENTRIES]),
       .shadow           ({producer_shadow[1][FIRST +: GROUP_ENTRIES], producer_shadow[0][FIRST +: GROUP_ENTRIES]}),
-      .producers        ({alloc_producers[1][FIRST +: GROUP_ENTRIES], alloc_producers[0][FIRST +: GROUP_ENTRIES]}),
       .older            ({alloc_older[1][FIRST +: GROUP_ENTRIES], alloc_older[0][FIRST +: GROUP_ENTRIES]}),
-      .fast_source      (group_fast[g]),
-      .held_source      (group_held[g]),
       .port_grant       (group_grant[g]),
       .port_granted     (group_granted[g]),
       .port_read        (group_read[g]),
@@ -278,8 +279,98 @@ module cuesta_iq_array #(
       .any_live         (group_live[g]),
       .any_staying      (group_staying[g]),
       .age_rows         (age_rows[FIRST +: GROUP_ENTRIES]),
-      .entry_port       (entry_port[FIRST +: GROUP_ENTRIES])
+      .entry_port       (entry_port[FIRST +: GROUP_ENTRIES]),
+      .producer_fields  (producer_fields[FIRST +: GROUP_ENTRIES])
     );
+  end
+
+  // The allocation compare against the queued latency-1 producers, on the
+  // table's copy of their destinations
+  cuesta_iq_producer_table #(
+    .ENTRIES (ENTRIES)
+  ) u_producer_table (
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .alloc_valid      (alloc_valid),
+    .alloc_index      (alloc_index),
+    .alloc_latency    (alloc_latency),
+    .alloc_occupancy  (alloc_occupancy),
+    .alloc_src_valid  (alloc_src_valid),
+    .alloc_seg_tag    (alloc_seg_tag),
+    .alloc_pred_tag   (alloc_pred_tag),
+    .alloc_vl_tag     (alloc_vl_tag),
+    .alloc_dest_valid (alloc_dest_valid),
+    .alloc_dest_kind  (alloc_dest_kind),
+    .alloc_dest_tag   (alloc_dest_tag),
+    .pair_producer    (pair_producer),
+    .valid            (valid),
+    .producer_keep    (producer_keep),
+    .producers        (alloc_producers),
+    .fast_source      (table_fast),
+    .held_source      (table_held),
+    .copy             (table_copy)
+  );
+
+  // Table checks
+  // The copy equals the entry's own broadcast flag while the entry is valid,
+  // and its kind and tag too where the flag is set, since the compare reads
+  // them only then. The table's results equal the compare formed from the
+  // entries' own fields.
+  logic [1:0][4:0][ENTRIES-1:0] reference_match;
+  logic [ENTRIES-1:0] allocated_zero;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_allocated_zero
+    assign allocated_zero[k] = alloc_valid[0] && (alloc_index[0] == 6'(k));
+  end
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_copy_check
+    logic now;
+    logic [1:0] kind;
+    logic [7:0] tag;
+
+    assign now = valid[k] && producer_fields[k][10];
+    assign kind = producer_fields[k][9:8];
+    assign tag = producer_fields[k][7:0];
+
+    for (genvar b = 0; b < 2; b++) begin : g_slot
+      for (genvar s = 0; s < 3; s++) begin : g_segment
+        assign reference_match[b][s][k] = alloc_src_valid[b][s] && now && (kind == KIND_SEGMENT) && (tag == alloc_seg_tag[b][s]);
+      end
+      assign reference_match[b][3][k] = alloc_src_valid[b][3] && now && (kind == KIND_PREDICATE) && (tag[5:0] == alloc_pred_tag[b]);
+      assign reference_match[b][4][k] = alloc_src_valid[b][4] && now && (kind == KIND_LENGTH) && (tag[3:0] == alloc_vl_tag[b]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset && valid[k]) begin
+        assert (table_copy[k][10] == producer_fields[k][10]);
+        assert (!producer_fields[k][10] || (table_copy[k][9:0] == producer_fields[k][9:0]));
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_table_check
+    logic [ENTRIES-1:0] reference_producers;
+
+    always_comb begin
+      reference_producers = '0;
+      for (int s = 0; s < 5; s++) begin
+        reference_producers = reference_producers | reference_match[b][s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset && alloc_valid[b]) begin
+        for (int s = 0; s < 5; s++) begin
+          assert (table_fast[b][s] == (|reference_match[b][s]));
+          assert (table_held[b][s] == (|(reference_match[b][s] & producer_keep)));
+        end
+        if (b == 0) begin
+          assert (alloc_producers[0] == reference_producers);
+        end else begin
+          assert (alloc_producers[1] == (reference_producers | (allocated_zero & {ENTRIES{pair_producer}})));
+        end
+      end
+    end
   end
 
   // Incoming sources as the entries take them. A source held by its row
@@ -290,12 +381,8 @@ module cuesta_iq_array #(
   // arrive ready with an empty mask.
 
   always_comb begin
-    fast_source = '0;
-    held_source = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      fast_source = fast_source | group_fast[g];
-      held_source = held_source | group_held[g];
-    end
+    fast_source = table_fast;
+    held_source = table_held;
     fast_source[1] = fast_source[1] | pair_match;
     held_source[1] = held_source[1] | pair_match;
   end

@@ -1,7 +1,7 @@
 // One physical group of entries: a column of the die
 //
 // A group holds COUNT entries from index FIRST up, with their allocation
-// decode, compare tags and producer compare. It forms for each port the
+// decode and compare tags. It forms for each port the
 // one-hot read of its own entries (the granted entry's fields, the read
 // stage's sources and index) and ORs of its grants and requests, so that only
 // these partial results and the array-wide vectors leave the column. The
@@ -31,7 +31,6 @@ module cuesta_iq_group #(
   input  logic [1:0][7:0]       alloc_dest_tag,
   input  logic [1:0][4:0]       alloc_ready,
   input  logic [1:0][4:0][5:0]  alloc_mask,
-  input  logic                  pair_producer,
   input  logic                  pair_same_port,
   input  logic [1:0][ENTRIES-1:0] alloc_producers,
   input  logic [1:0][ENTRIES-1:0] alloc_older,
@@ -65,10 +64,7 @@ module cuesta_iq_group #(
   output logic [COUNT-1:0]      grant,
   output logic [COUNT-1:0]      keep,
   output logic [1:0][COUNT-1:0] shadow,
-  output logic [1:0][COUNT-1:0] producers,
   output logic [1:0][COUNT-1:0] older,
-  output logic [1:0][4:0]       fast_source,
-  output logic [1:0][4:0]       held_source,
 
   // partial results per port
   output logic [3:0]            port_grant,
@@ -80,14 +76,12 @@ module cuesta_iq_group #(
   output logic                  any_live,
   output logic                  any_staying,
   output logic [COUNT-1:0][ENTRIES-1:0] age_rows,
-  output logic [COUNT-1:0][3:0] entry_port
+  output logic [COUNT-1:0][3:0] entry_port,
+  output logic [COUNT-1:0][10:0] producer_fields
 );
 
   import cuesta_iq_pkg::PORTS;
   import cuesta_iq_pkg::LOAD_CHANNELS;
-  import cuesta_iq_pkg::KIND_SEGMENT;
-  import cuesta_iq_pkg::KIND_PREDICATE;
-  import cuesta_iq_pkg::KIND_LENGTH;
   import cuesta_iq_pkg::CANCEL_COPIES;
   import cuesta_iq_pkg::GRANT_FIELD_BITS;
   import cuesta_iq_pkg::READ_FIELD_BITS;
@@ -142,40 +136,6 @@ module cuesta_iq_group #(
       if (!reset) begin
         assert (!(valid[k] && (|allocate_slot[k])));
       end
-    end
-  end
-
-  // Producer compare. Entry k's destination against every incoming source,
-  // for the producer rows of the entries being allocated.
-  logic [1:0][4:0][COUNT-1:0] producer_match;
-
-  for (genvar k = 0; k < COUNT; k++) begin : g_producer
-    logic now;
-    logic segment;
-    logic predicate;
-    logic length;
-
-    assign now = valid[k] && broadcast_now[k];
-    assign segment = now && (dest_kind[k] == KIND_SEGMENT);
-    assign predicate = now && (dest_kind[k] == KIND_PREDICATE);
-    assign length = now && (dest_kind[k] == KIND_LENGTH);
-
-    for (genvar b = 0; b < 2; b++) begin : g_slot
-      for (genvar s = 0; s < 3; s++) begin : g_segment
-        assign producer_match[b][s][k] = alloc_src_valid[b][s] && segment && (dest_tag[k] == alloc_seg_tag[b][s]);
-      end
-      assign producer_match[b][3][k] = alloc_src_valid[b][3] && predicate && (dest_tag[k][5:0] == alloc_pred_tag[b]);
-      assign producer_match[b][4][k] = alloc_src_valid[b][4] && length && (dest_tag[k][3:0] == alloc_vl_tag[b]);
-    end
-
-    assign producers[0][k] = |{producer_match[0][4][k], producer_match[0][3][k], producer_match[0][2][k], producer_match[0][1][k], producer_match[0][0][k]};
-    assign producers[1][k] = |{producer_match[1][4][k], producer_match[1][3][k], producer_match[1][2][k], producer_match[1][1][k], producer_match[1][0][k]} || (allocate_slot[k][0] && pair_producer);
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_fast
-    for (genvar s = 0; s < 5; s++) begin : g_source
-      assign fast_source[b][s] = |producer_match[b][s];
-      assign held_source[b][s] = |(producer_match[b][s] & ~leaving);
     end
   end
 
@@ -386,6 +346,11 @@ module cuesta_iq_group #(
   end
 
   assign entry_port = port;
+
+  // What the array's producer table copies of each entry, for its check
+  for (genvar k = 0; k < COUNT; k++) begin : g_producer_fields
+    assign producer_fields[k] = {broadcast_now[k], dest_kind[k], dest_tag[k]};
+  end
   assign any_live = |(valid & live);
   assign any_staying = |(valid & ~leaving);
 

@@ -61,16 +61,16 @@ wires.
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
-design, bench, coverage (639 of 639 lines and 226 of 226 branches) and
+design, bench, coverage (664 of 664 lines and 240 of 240 branches) and
 mutant checks (86.7% of the 30 mutants of the whole design caught, 80% of
 the 20 on control). On run 011's final netlist and database gate-level
 simulation, equivalence, structure, crossings, placement and the grid
 passed. The floorplan, scan stitching and the balanced clock tree are in
-place. The survivors of the mutant check change power or nothing: 13 (a
+place. The survivors of the mutant check change power or nothing: 14 (a
 stuck bit 1 of the credit count in a compare against 7, which reads only
-bits 3 to 5) is equivalent; 14 holds one clock gate open through its test
-enable; 17 and 92 hold the root clock gate open while the queue is idle
-(17 now as its unregistered enable term stuck at 1); 27
+bits 3 to 5) is equivalent; 15 holds one clock gate open through its test
+enable; 18 and 92 hold the root clock gate open while the queue is idle
+(18 as its unregistered enable term stuck at 1); 27
 keeps a group's broadcast isolation open by reading one entry as waiting;
 105 inverts a group's valid term in that isolation's enable, whose other
 terms (an entry waiting, an allocation coming, the 32-cycle hold) kept the
