@@ -64,13 +64,18 @@ foreach box [list \
 set group_insts [dict create]
 set group_area [dict create]
 set other_area 0.0
+set table_insts {}
+set table_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} {
     continue
   }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[regexp {^u_array\.g_group\\\[(\d+)\\\]\.} [$inst getName] -> group]} {
+  if {[string match {u_array.u_producer_table.*} [$inst getName]]} {
+    lappend table_insts $inst
+    set table_area [expr {$table_area + $area}]
+  } elseif {[regexp {^u_array\.g_group\\\[(\d+)\\\]\.} [$inst getName] -> group]} {
     dict lappend group_insts $group $inst
     if {![dict exists $group_area $group]} {
       dict set group_area $group 0.0
@@ -83,6 +88,9 @@ foreach inst [$block getInsts] {
 set groups [lsort -integer [dict keys $group_insts]]
 if {[llength $groups] != 4} {
   error "found [llength $groups] groups of entries, expected 4"
+}
+if {[llength $table_insts] == 0} {
+  error "found no cells of the producer table"
 }
 
 set core [$block getCoreArea]
@@ -112,10 +120,21 @@ set width [expr {$core_xh - $core_xl}]
 # halved the nets that cross the inner macros inside the band in a trial
 # placement with run 019's pins, but with the pins in data-flow order the
 # logic outside the columns stalled at 54% overflow and diverged, so the
-# strip is 8 um. The strip under the north edge stays 4 um.
+# strip is 8 um. The strip under the north edge is 4 um, and deeper where
+# the producer table needs room (below).
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set column_yl [expr {$band_top + round(8.0 / $row_height) * $row_height}]
-set column_yh [expr {$core_yh - round(4.0 / $row_height) * $row_height}]
+set north_yl [expr {$core_yh - round(4.0 / $row_height) * $row_height}]
+
+# Producer table
+# The table compares the dispatch registers' sources with its copies of the
+# queued destinations and sends the results to every entry. Run 022, with
+# the 4 um strip alone under the north edge, left it in the strip over the
+# macro band, so its tags ran 110 um south and its results back north. The
+# north strip is deepened by the table's area at the placement density, so
+# the table can sit under the dispatch pins.
+set table_depth [expr {ceil($table_area / ($density * ($core_xh - $core_xl)) / $row_height) * $row_height}]
+set column_yh [expr {$north_yl - $table_depth}]
 
 # Column edges, stepping east until each column holds its share
 proc overlap {a0 a1 b0 b1} {
@@ -158,6 +177,8 @@ foreach group $groups {
   puts [format "group %d: %d cells, %.1f um2, column x %.2f to %.2f, y %.2f to %.2f" $group \
     [llength [dict get $group_insts $group]] [dict get $group_area $group] $column_xl $column_xh $column_yl $column_yh]
 }
+puts [format "producer table: %d cells, %.1f um2, north strip from y %.2f" \
+  [llength $table_insts] $table_area $column_yh]
 puts [format "other cells: %.1f um2" $other_area]
 
 # Pins beside the cells they serve
@@ -191,4 +212,7 @@ foreach region $regions {
   }
   odb::dbRegion_destroy $region
 }
+set table_ys [lsort -real [lmap inst $table_insts {ord::dbu_to_microns [lindex [$inst getLocation] 1]}]]
+puts [format "producer table placed from y %.2f to %.2f, median %.2f" \
+  [lindex $table_ys 0] [lindex $table_ys end] [lindex $table_ys [expr {[llength $table_ys] / 2}]]]
 write_db $::env(GLOBAL_ODB)

@@ -64,15 +64,17 @@ abc -D $::env(CLOCK_PERIOD) -constr $build/abc.constr \
   {*}$cell_libs {*}$dont_use_args
 setundef -zero
 
-# Group names
-# Placement holds each group of entries to a column of the die and finds
-# the group's cells by name, so every cell that ABC made inside a group is
-# given a public name before flattening, which then prefixes it with the
-# group's instance path.
+# Group and table names
+# Placement holds each group of entries to a column of the die, and the
+# producer table under the dispatch pins, and finds their cells by name, so
+# every cell that ABC made inside them is given a public name before
+# flattening, which then prefixes it with the instance path.
 tee -q -o $build/modules.txt ls
 set modules_file [open $build/modules.txt]
-set group_modules [lsearch -all -inline -glob [split [read $modules_file] \n] {*.g_group\[*}]
+set module_list [split [read $modules_file] \n]
 close $modules_file
+set group_modules [concat [lsearch -all -inline -glob $module_list {*.g_group\[*}] \
+  [lsearch -all -inline -glob $module_list {*.u_producer_table}]]
 foreach module $group_modules {
   set module [string trim $module]
   yosys cd $module
