@@ -293,8 +293,15 @@ vector also takes slot 0's entry when slot 0 is its producer, from the
 array's pair compare) and each source's fast-source bit. These are not
 qualified by the slot's valid bit, since only an allocating entry takes
 them. The array ORs in the pair compare's sources and sends the results to
-every entry. Placement keeps the table in the strip under the north edge,
-below the dispatch registers (section "Floorplan").
+every entry.
+
+The table reads the sources from a second copy of the dispatch registers'
+source fields (39 flops a slot, loaded by the same clock gate as the
+dispatch registers). The main registers' tags also go to every entry's own
+compare, so their nets reach across the array and hold the table nowhere in
+particular, while the copy's nets run only from the pins to the table.
+Placement keeps the table in the strip under the north edge, below the
+dispatch pins (section "Floorplan").
 
 The compare was first formed in the groups, each entry against every
 incoming source, so the source tags crossed the die to all four columns,
@@ -513,10 +520,11 @@ keep-out 484 um2, so its core needs 30,042 um2 and its die is 224.86 x
 12,220.1 um2 of cells (run 019), so its die is 228.74 x 143.10 um (1.598:1,
 32,733 um2) at 45.96%. The die may be at most 33,000 um2, which by the same
 formula allows about 12,350 um2 of synthesized cells. A netlist that needs
-more keeps the largest 1.6:1 die under 33,000 um2, with the core rounded
-down to rows and sites, and runs at a higher utilization. The producer
-table brings the cells to 12,440.4 um2 (run 022), so the die is 229.77 x
-143.37 um (32,942 um2) at 46.37%, inside the floorplan check's 46 +- 0.5%.
+more keeps the largest die under 33,000 um2: the rows of a 1.6:1 die of
+that area rounded down, then as many sites as fit. It runs at a higher
+utilization, which the floorplan check holds to 46 +- 0.5%. The producer
+table and its source registers bring the cells to 12,479.9 um2 (run 024),
+so the die is 230.15 x 143.37 um (32,996 um2, 1.605:1) at 46.42%.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +587,10 @@ placement with the pins in data-flow order. The strip under the north edge
 is 4 um deeper than the producer table's cell area needs at the 60%
 target across the core's width. With 4 um alone (run 022) the table went to
 the strip over the band, 110 um from the dispatch registers whose tags it
-compares.
+compares, and with the deeper strip but the tags taken from the main
+dispatch registers (run 023) it went there again. Its own copy of the
+source registers (section "Producer table") gives it nets that end at the
+dispatch pins.
 In run 020 the groups take 2,639 to 2,642 um2 each and the rest 1,788 um2,
 and the columns are 53.9, 63.1 (with the keep-out), 53.9 and 53.7 um wide
 and 98.6 um tall. Note that the global placer charges every blockage to
@@ -708,7 +719,7 @@ gates, to cost about 3,000 cells more than the triangle. The revised array
 synthesizes to 97,658 cells with 9,442 flops (run 019), 6,098 cells and 768
 flops more than run 016, for 4% more cell area. The groups hold 81,067 of
 those cells after the synthesis buffers are removed.
-The producer table adds 440 flops, 40 clock gates and their write
-multiplexers, and takes the comparators from the groups, so run 022
-synthesizes to 98,767 cells with 9,883 flops and 12,440.4 um2 of cells,
-207 um2 more than run 020.
+The producer table adds 440 flops of copies, 40 clock gates and 78 flops
+of source registers, and takes the comparators from the groups, so run 024
+synthesizes to 99,016 cells with 9,961 flops and 12,479.9 um2 of cells,
+247 um2 more than run 020.

@@ -262,6 +262,13 @@ module cuesta_iq
     dispatch_uop_q <= dispatch_uop;
   end
 
+  // source fields for the producer table's own registers
+  logic [SLOTS-1:0][UOP_SOURCE_BITS-1:0] dispatch_sources;
+
+  for (genvar b = 0; b < SLOTS; b++) begin : g_sources
+    assign dispatch_sources[b] = dispatch_uop[b * UOP_BITS + UOP_VL_TAG_LSB +: UOP_SOURCE_BITS];
+  end
+
   // allocation
   cuesta_iq_free_list #(
     .ENTRIES (ENTRIES)
@@ -351,6 +358,8 @@ module cuesta_iq
     .alloc_dest_valid (alloc_dest_valid),
     .alloc_dest_kind  (alloc_dest_kind),
     .alloc_dest_tag   (alloc_dest_tag),
+    .dispatch_clk     (dispatch_clk),
+    .dispatch_sources (dispatch_sources),
     .alloc_awake      (alloc_awake),
     .load_wake_valid  (load_wake_valid),
     .load_bc_valid    (load_bc_valid),

@@ -21,6 +21,8 @@ module cuesta_iq_array #(
   input  logic [1:0]            alloc_dest_valid,
   input  logic [1:0][1:0]       alloc_dest_kind,
   input  logic [1:0][7:0]       alloc_dest_tag,
+  input  logic                  dispatch_clk,
+  input  logic [1:0][cuesta_iq_pkg::UOP_SOURCE_BITS-1:0] dispatch_sources,
   input  logic [cuesta_iq_pkg::GROUPS-1:0] alloc_awake,
 
   // load wakes and broadcasts
@@ -295,10 +297,8 @@ module cuesta_iq_array #(
     .alloc_index      (alloc_index),
     .alloc_latency    (alloc_latency),
     .alloc_occupancy  (alloc_occupancy),
-    .alloc_src_valid  (alloc_src_valid),
-    .alloc_seg_tag    (alloc_seg_tag),
-    .alloc_pred_tag   (alloc_pred_tag),
-    .alloc_vl_tag     (alloc_vl_tag),
+    .dispatch_clk     (dispatch_clk),
+    .dispatch_sources (dispatch_sources),
     .alloc_dest_valid (alloc_dest_valid),
     .alloc_dest_kind  (alloc_dest_kind),
     .alloc_dest_tag   (alloc_dest_tag),

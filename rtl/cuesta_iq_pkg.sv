@@ -68,6 +68,7 @@ package cuesta_iq_pkg;
   localparam int UOP_LATENCY_LSB = 119;
   localparam int UOP_OCCUPANCY_LSB = 121;
   localparam int UOP_CLASS_LSB = 125;
+  localparam int UOP_SOURCE_BITS = UOP_LATENCY_LSB - UOP_VL_TAG_LSB;
 
   // configuration ring
   localparam int RING_BITS = 16;

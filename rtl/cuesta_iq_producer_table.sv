@@ -1,13 +1,11 @@
 // Producer table: the allocation compare against the queued latency-1 producers
 //
-// The table keeps, for every entry, a copy of what its producer compare
-// needs: whether it broadcasts in its grant cycle (latency 1, no occupancy,
-// a destination), and its destination's kind and tag. The copy is written
-// with the entry at allocation, and the entry's own valid bit qualifies it.
-// The incoming sources are compared here, beside the dispatch registers,
-// rather than in every entry of the four groups, so that the tags do not
-// cross the die before the compare and the OR of the hits, and only the
-// producer vectors and the fast-source bits go out to the entries.
+// For every entry the table keeps a copy of what the compare reads: whether
+// the entry broadcasts in its grant cycle, and its destination's kind and
+// tag. The copy is written with the entry and qualified by the entry's valid
+// bit. The sources come from a copy of the dispatch registers' source fields,
+// so the compare and its OR sit beside the dispatch pins and only the
+// producer vectors and fast-source bits go out to the entries.
 module cuesta_iq_producer_table #(
   parameter int ENTRIES = 48
 ) (
@@ -19,10 +17,8 @@ module cuesta_iq_producer_table #(
   input  logic [1:0][5:0]       alloc_index,
   input  logic [1:0][1:0]       alloc_latency,
   input  logic [1:0][3:0]       alloc_occupancy,
-  input  logic [1:0][4:0]       alloc_src_valid,
-  input  logic [1:0][2:0][7:0]  alloc_seg_tag,
-  input  logic [1:0][5:0]       alloc_pred_tag,
-  input  logic [1:0][3:0]       alloc_vl_tag,
+  input  logic                  dispatch_clk,
+  input  logic [1:0][cuesta_iq_pkg::UOP_SOURCE_BITS-1:0] dispatch_sources,
   input  logic [1:0]            alloc_dest_valid,
   input  logic [1:0][1:0]       alloc_dest_kind,
   input  logic [1:0][7:0]       alloc_dest_tag,
@@ -44,6 +40,41 @@ module cuesta_iq_producer_table #(
   import cuesta_iq_pkg::KIND_SEGMENT;
   import cuesta_iq_pkg::KIND_PREDICATE;
   import cuesta_iq_pkg::KIND_LENGTH;
+  import cuesta_iq_pkg::UOP_VL_TAG_LSB;
+  import cuesta_iq_pkg::UOP_VL_VALID;
+  import cuesta_iq_pkg::UOP_PRED_TAG_LSB;
+  import cuesta_iq_pkg::UOP_PRED_VALID;
+  import cuesta_iq_pkg::UOP_SEG_LSB;
+  import cuesta_iq_pkg::UOP_SEG_STRIDE;
+  import cuesta_iq_pkg::UOP_SEG_VALID_OFFSET;
+
+  // Source registers
+  // A copy of the dispatch registers' source fields, loaded on the same
+  // gated clock. It sits in this module so that synthesis does not merge it
+  // with the main registers, whose tags also go to every entry.
+  logic [1:0][cuesta_iq_pkg::UOP_SOURCE_BITS-1:0] sources;
+
+  always_ff @(posedge dispatch_clk) begin
+    sources <= dispatch_sources;
+  end
+
+  // source fields
+  logic [1:0][4:0] alloc_src_valid;
+  logic [1:0][2:0][7:0] alloc_seg_tag;
+  logic [1:0][5:0] alloc_pred_tag;
+  logic [1:0][3:0] alloc_vl_tag;
+
+  for (genvar b = 0; b < 2; b++) begin : g_field
+    for (genvar s = 0; s < 3; s++) begin : g_segment
+      localparam int LSB = UOP_SEG_LSB + UOP_SEG_STRIDE * s - UOP_VL_TAG_LSB;
+      assign alloc_seg_tag[b][s] = sources[b][LSB +: 8];
+      assign alloc_src_valid[b][s] = sources[b][LSB + UOP_SEG_VALID_OFFSET];
+    end
+    assign alloc_pred_tag[b] = sources[b][UOP_PRED_TAG_LSB - UOP_VL_TAG_LSB +: 6];
+    assign alloc_src_valid[b][3] = sources[b][UOP_PRED_VALID - UOP_VL_TAG_LSB];
+    assign alloc_vl_tag[b] = sources[b][0 +: 4];
+    assign alloc_src_valid[b][4] = sources[b][UOP_VL_VALID - UOP_VL_TAG_LSB];
+  end
 
   // The slots' values as a producer, chosen by the slot that writes an entry
   logic [1:0] slot_now;
@@ -112,7 +143,4 @@ module cuesta_iq_producer_table #(
     end
   end
 
-  // The copy is written by the same allocation as its entry, and the
-  // entry's valid bit rises with it. The array checks that the two agree
-  // for every valid entry.
 endmodule

@@ -61,7 +61,7 @@ wires.
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
-design, bench, coverage (664 of 664 lines and 240 of 240 branches) and
+design, bench, coverage (666 of 666 lines and 240 of 240 branches) and
 mutant checks (86.7% of the 30 mutants of the whole design caught, 80% of
 the 20 on control). On run 011's final netlist and database gate-level
 simulation, equivalence, structure, crossings, placement and the grid
