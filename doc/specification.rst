@@ -114,6 +114,15 @@ one cycle longer, with a history one cycle deeper:
 * a core reset drops the micro-ops of the prepare stage as it drops the
   dispatch registers'.
 
+Every entry being written compares its sources with the broadcasts of the
+write cycle, so the prepare registers' valid bits, port and source tags
+reach every entry's comparators and age row in the same cycle. From the
+prepare registers under the north edge they reached the far columns too late
+(run 027), so each group loads its own copy of those fields, from the same
+inputs on the same clocks. An assertion in each group checks that its copy
+equals the prepare registers. The payload, the destination and the other
+fields, which the entries only store, still come from the prepare registers.
+
 The price is one cycle of latency and 430 flops (run 026's synthesis:
 10,391 against run 024's 9,961), most of them prepare registers, which hold
 the payload for the write as well, and 451 um2 of cell area with the sixth
@@ -199,8 +208,10 @@ whether this cycle's cancel hits its mask, both formed in the entry before
 the grant arrives. The port then updates its reservation and occupancy and
 decides whether a latency-1 broadcast stands without a decode after the
 read, and the history takes the ports' broadcasts with the cancel already
-applied. The entries' cancel register drives every entry, so the ports' kill
-logic and the history each read a copy of their own.
+applied. The cancel register is copied for every reader that sits apart:
+each group of entries reads its own copy, as do the ports' kill logic and
+the history, and an assertion checks that the groups' copies equal the
+load channels' register.
 
 Select takes, for each port, the oldest request among the entries bound to it,
 and each entry forms its own grant. Every entry owns an age row of ``ENTRIES``
@@ -654,9 +665,10 @@ that holds them. The global placer keeps cells of no region out of every
 region, so the rest of the logic (the port schedules, history, load
 registers, ring, allocation and dispatch registers) goes into the two strips
 and the macro band's channels. The request cancel copies, each serving a
-few entries of one group, join that group's region (found by following
-their outputs to the group's cells), since in the north strip they sat up
-to 94 um from their entries (run 026). Over a macro only M6 runs east and west, so
+few entries of one group, and the mask cancel copies, one for each group,
+join that group's region (found by following their outputs to the group's
+cells), since in the north strip they sat up to 94 um from their entries
+(run 026). Over a macro only M6 runs east and west, so
 the logic that serves every pair must not sit in the band. Run 019's strips
 of 4 um each left the history and the port schedules in the band's gaps,
 where the nets that cross the two middle macros overflowed by 1,250. The

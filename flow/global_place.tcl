@@ -98,10 +98,11 @@ foreach inst [$block getInsts] {
 }
 set groups [lsort -integer [dict keys $group_insts]]
 
-# Request cancel copies
-# Each copy of the cancel register serves the requests of a few entries of
-# one group, and as a cell outside the groups it was placed in the strip
-# under the north edge, up to 94 um from its entries (run 026). Each copy's
+# Cancel copies
+# Each copy of the request cancel serves the requests of a few entries of
+# one group, and each copy of the mask cancel one group's masks. As cells
+# outside the groups they were placed in the strip under the north edge, up
+# to 94 um from their entries (run 026). Each copy's
 # flops join the group whose cells their outputs reach, found through at
 # most one cell outside the groups, so that the copy sits by its entries.
 proc load_groups {inst depth} {
@@ -126,7 +127,7 @@ proc load_groups {inst depth} {
 }
 set copies 0
 foreach inst [$block getInsts] {
-  if {![string match {u_load.g_cancel_copy*} [$inst getName]] || [$inst isFixed]} {
+  if {!([string match {u_load.g_cancel_copy*} [$inst getName]] || [string match {u_load.g_mask_copy*} [$inst getName]]) || [$inst isFixed]} {
     continue
   }
   set counts [dict create]
@@ -145,9 +146,9 @@ foreach inst [$block getInsts] {
   incr copies
 }
 if {$copies == 0} {
-  error "found no request cancel copies"
+  error "found no cancel copies"
 }
-puts "request cancel copies: $copies flops held to their groups"
+puts "cancel copies: $copies flops held to their groups"
 if {[llength $groups] != 4} {
   error "found [llength $groups] groups of entries, expected 4"
 }

@@ -102,6 +102,7 @@ module cuesta_iq
   logic [SLOTS-1:0][ENTRIES-1:0]                        pick_select;
   logic [GROUPS-1:0]                                    alloc_awake;
   logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0]          prepare_tag;
+  logic [SLOTS-1:0][1:0]                                prepare_port;
   logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0]          source_tag;
   logic [SLOTS-1:0][SOURCES-1:0]                        history_ready;
   logic [SLOTS-1:0][SOURCES-1:0][MASK_BITS-1:0]         history_mask;
@@ -131,6 +132,7 @@ module cuesta_iq
   logic [MASK_BITS-1:0]                       port_cancel;
   logic [MASK_BITS-1:0]                       history_cancel;
   logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel;
+  logic [GROUPS-1:0][MASK_BITS-1:0]           group_cancel;
   logic [2:0]                                 exposed_phase;
   logic [MASK_BITS-1:0]                       retire_mask;
 
@@ -316,6 +318,7 @@ module cuesta_iq
     .pick_index       (pick_index),
     .freed            (read_valid),
     .prepare_tag      (prepare_tag),
+    .prepare_port     (prepare_port),
     .source_tag       (source_tag),
     .history_ready    (history_ready),
     .history_mask     (history_mask),
@@ -357,6 +360,7 @@ module cuesta_iq
     .port_cancel     (port_cancel),
     .history_cancel  (history_cancel),
     .request_cancel  (request_cancel),
+    .group_cancel    (group_cancel),
     .exposed_phase   (exposed_phase),
     .retire_mask     (retire_mask),
     .busy            (load_busy)
@@ -387,6 +391,8 @@ module cuesta_iq
     .alloc_dest_tag   (alloc_dest_tag),
     .alloc_pair_match (alloc_pair_match),
     .alloc_pair_same_port (alloc_pair_same_port),
+    .prepare_valid    (dispatch_valid_q),
+    .prepare_port     (prepare_port),
     .prepare_sources  (prepare_sources),
     .alloc_awake      (alloc_awake),
     .load_wake_valid  (load_wake_valid),
@@ -395,6 +401,7 @@ module cuesta_iq
     .load_bc_tag      (load_bc_tag),
     .load_bc_mask     (load_bc_mask),
     .cancel_mask      (cancel_mask),
+    .group_cancel     (group_cancel),
     .port_cancel      (port_cancel),
     .request_cancel   (request_cancel),
     .exposed_phase    (exposed_phase),

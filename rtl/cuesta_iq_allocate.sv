@@ -25,6 +25,7 @@ module cuesta_iq_allocate
 
   // prepare cycle
   output logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0]   prepare_tag,
+  output logic [SLOTS-1:0][1:0]                         prepare_port,
 
   // history match
   output logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0]   source_tag,
@@ -62,7 +63,6 @@ module cuesta_iq_allocate
 
   // prepare cycle fields
   logic [SLOTS-1:0][1:0]                 uop_class;
-  logic [SLOTS-1:0][1:0]                 prepare_port;
 
   for (genvar b = 0; b < SLOTS; b++) begin : g_prepare
     assign uop_class[b] = dispatch_uop[b][UOP_CLASS_LSB +: 2];

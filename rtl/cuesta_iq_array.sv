@@ -25,6 +25,8 @@ module cuesta_iq_array #(
   input  logic [1:0][7:0]       alloc_dest_tag,
   input  logic [4:0]            alloc_pair_match,
   input  logic                  alloc_pair_same_port,
+  input  logic [1:0]            prepare_valid,
+  input  logic [1:0][1:0]       prepare_port,
   input  logic [1:0][cuesta_iq_pkg::UOP_SOURCE_BITS-1:0] prepare_sources,
   input  logic [cuesta_iq_pkg::GROUPS-1:0] alloc_awake,
 
@@ -35,6 +37,7 @@ module cuesta_iq_array #(
   input  logic [1:0][7:0]       load_bc_tag,
   input  logic [1:0][5:0]       load_bc_mask,
   input  logic [5:0]            cancel_mask,
+  input  logic [cuesta_iq_pkg::GROUPS-1:0][5:0] group_cancel,
   input  logic [5:0]            port_cancel,
   input  logic [cuesta_iq_pkg::CANCEL_COPIES-1:0][1:0] request_cancel,
   input  logic [2:0]            exposed_phase,
@@ -219,8 +222,12 @@ module cuesta_iq_array #(
       .COUNT   (GROUP_ENTRIES)
     ) u_group (
       .clk              (clk),
+      .prepare_clk      (prepare_clk),
       .reset            (reset),
       .scan_en          (scan_en),
+      .prepare_valid    (prepare_valid),
+      .prepare_port     (prepare_port),
+      .prepare_sources  (prepare_sources),
       .alloc_valid      (alloc_valid),
       .alloc_index      (alloc_index),
       .alloc_select     ({alloc_select[1][FIRST +: GROUP_ENTRIES], alloc_select[0][FIRST +: GROUP_ENTRIES]}),
@@ -246,7 +253,7 @@ module cuesta_iq_array #(
       .bc_length        (bc_length),
       .bc_tag           (bc_tag),
       .bc_mask          (bc_mask),
-      .cancel_mask      (cancel_mask),
+      .cancel_mask      (group_cancel[g]),
       .request_cancel   (request_cancel),
       .exposed_phase    (exposed_phase),
       .retire_mask      (retire_mask),
@@ -276,6 +283,12 @@ module cuesta_iq_array #(
       .entry_port       (entry_port[FIRST +: GROUP_ENTRIES]),
       .producer_fields  (producer_fields[FIRST +: GROUP_ENTRIES])
     );
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (group_cancel[g] == cancel_mask);
+      end
+    end
   end
 
   // The allocation compare against the queued latency-1 producers, on the

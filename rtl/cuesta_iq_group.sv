@@ -13,8 +13,14 @@ module cuesta_iq_group #(
   parameter int COUNT = 12
 ) (
   input  logic                  clk,
+  input  logic                  prepare_clk,
   input  logic                  reset,
   input  logic                  scan_en,
+
+  // prepare cycle, for the group's own copies
+  input  logic [1:0]            prepare_valid,
+  input  logic [1:0][1:0]       prepare_port,
+  input  logic [1:0][cuesta_iq_pkg::UOP_SOURCE_BITS-1:0] prepare_sources,
 
   // allocation
   input  logic [1:0]            alloc_valid,
@@ -86,6 +92,14 @@ module cuesta_iq_group #(
   import cuesta_iq_pkg::CANCEL_COPIES;
   import cuesta_iq_pkg::GRANT_FIELD_BITS;
   import cuesta_iq_pkg::READ_FIELD_BITS;
+  import cuesta_iq_pkg::UOP_VL_TAG_LSB;
+  import cuesta_iq_pkg::UOP_VL_VALID;
+  import cuesta_iq_pkg::UOP_PRED_TAG_LSB;
+  import cuesta_iq_pkg::UOP_PRED_VALID;
+  import cuesta_iq_pkg::UOP_SEG_LSB;
+  import cuesta_iq_pkg::UOP_SEG_STRIDE;
+  import cuesta_iq_pkg::UOP_SEG_VALID_OFFSET;
+  import cuesta_iq_pkg::UOP_SOURCE_BITS;
 
   // entry outputs
   logic [COUNT-1:0] in_read;
@@ -110,6 +124,57 @@ module cuesta_iq_group #(
   logic [COUNT-1:0][3:0] vl_tag;
   logic [COUNT-1:0] bank;
 
+  // Prepare register copies
+  // The entry being written compares its sources with this cycle's
+  // broadcasts, and from the prepare registers under the north edge these
+  // tags reached the far columns too late (run 027). Each group loads its
+  // own copy of the valid bits, port and source fields from the same inputs
+  // and clocks, so the copies always equal the allocation's outputs.
+  logic [1:0] write_valid;
+  logic [1:0][1:0] write_port;
+  logic [1:0][UOP_SOURCE_BITS-1:0] write_sources;
+  logic [1:0][4:0] write_src_valid;
+  logic [1:0][2:0][7:0] write_seg_tag;
+  logic [1:0][5:0] write_pred_tag;
+  logic [1:0][3:0] write_vl_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= prepare_valid;
+    end
+  end
+
+  always_ff @(posedge prepare_clk) begin
+    write_port <= prepare_port;
+    write_sources <= prepare_sources;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    for (genvar s = 0; s < 3; s++) begin : g_segment
+      assign write_seg_tag[b][s] = write_sources[b][UOP_SEG_LSB - UOP_VL_TAG_LSB + UOP_SEG_STRIDE * s +: 8];
+      assign write_src_valid[b][s] = write_sources[b][UOP_SEG_LSB - UOP_VL_TAG_LSB + UOP_SEG_STRIDE * s + UOP_SEG_VALID_OFFSET];
+    end
+    assign write_pred_tag[b] = write_sources[b][UOP_PRED_TAG_LSB - UOP_VL_TAG_LSB +: 6];
+    assign write_src_valid[b][3] = write_sources[b][UOP_PRED_VALID - UOP_VL_TAG_LSB];
+    assign write_vl_tag[b] = write_sources[b][0 +: 4];
+    assign write_src_valid[b][4] = write_sources[b][UOP_VL_VALID - UOP_VL_TAG_LSB];
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (write_valid[b] == alloc_valid[b]);
+        if (write_valid[b]) begin
+          assert (write_port[b] == alloc_port[b]);
+          assert (write_src_valid[b] == alloc_src_valid[b]);
+          assert (write_seg_tag[b] == alloc_seg_tag[b]);
+          assert (write_pred_tag[b] == alloc_pred_tag[b]);
+          assert (write_vl_tag[b] == alloc_vl_tag[b]);
+        end
+      end
+    end
+  end
+
   // allocation decode
   // Every group decodes both indices over the whole array for its rows'
   // column clears, which costs less than a decoded vector across the die.
@@ -118,12 +183,12 @@ module cuesta_iq_group #(
   logic [COUNT-1:0][1:0] allocate_slot;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_allocated
-    assign allocated[j] = (alloc_valid[0] && (alloc_index[0] == 6'(j))) || (alloc_valid[1] && (alloc_index[1] == 6'(j)));
+    assign allocated[j] = (write_valid[0] && (alloc_index[0] == 6'(j))) || (write_valid[1] && (alloc_index[1] == 6'(j)));
   end
 
   for (genvar k = 0; k < COUNT; k++) begin : g_allocate
-    assign allocate_slot[k][0] = alloc_valid[0] && alloc_select[0][k];
-    assign allocate_slot[k][1] = alloc_valid[1] && alloc_select[1][k];
+    assign allocate_slot[k][0] = write_valid[0] && alloc_select[0][k];
+    assign allocate_slot[k][1] = write_valid[1] && alloc_select[1][k];
   end
 
   // Older vectors of the allocating slots. A new entry is younger than every
@@ -131,8 +196,8 @@ module cuesta_iq_group #(
   // list picks only entries that are neither valid nor being written, so
   // slot 0's vector leaves slot 1's entry out without a term of its own.
   for (genvar k = 0; k < COUNT; k++) begin : g_older
-    assign older[0][k] = valid[k] && port[k][alloc_port[0]];
-    assign older[1][k] = (valid[k] && port[k][alloc_port[1]]) || (allocate_slot[k][0] && pair_same_port);
+    assign older[0][k] = valid[k] && port[k][write_port[0]];
+    assign older[1][k] = (valid[k] && port[k][write_port[1]]) || (allocate_slot[k][0] && pair_same_port);
 
     always_ff @(posedge clk) begin
       if (!reset) begin
@@ -151,10 +216,10 @@ module cuesta_iq_group #(
     logic hold;
 
     assign hold = !(|allocate_slot[k]);
-    assign compare_seg_tag[k] = (alloc_seg_tag[0] & {24{allocate_slot[k][0]}}) | (alloc_seg_tag[1] & {24{allocate_slot[k][1]}}) | (seg_tag[k] & {24{hold}});
-    assign compare_pred_tag[k] = (alloc_pred_tag[0] & {6{allocate_slot[k][0]}}) | (alloc_pred_tag[1] & {6{allocate_slot[k][1]}}) | (pred_tag[k] & {6{hold}});
-    assign compare_vl_tag[k] = (alloc_vl_tag[0] & {4{allocate_slot[k][0]}}) | (alloc_vl_tag[1] & {4{allocate_slot[k][1]}}) | (vl_tag[k] & {4{hold}});
-    assign compare_enable[k] = (alloc_src_valid[0] & {5{allocate_slot[k][0]}}) | (alloc_src_valid[1] & {5{allocate_slot[k][1]}}) | (src_valid[k] & {5{hold}});
+    assign compare_seg_tag[k] = (write_seg_tag[0] & {24{allocate_slot[k][0]}}) | (write_seg_tag[1] & {24{allocate_slot[k][1]}}) | (seg_tag[k] & {24{hold}});
+    assign compare_pred_tag[k] = (write_pred_tag[0] & {6{allocate_slot[k][0]}}) | (write_pred_tag[1] & {6{allocate_slot[k][1]}}) | (pred_tag[k] & {6{hold}});
+    assign compare_vl_tag[k] = (write_vl_tag[0] & {4{allocate_slot[k][0]}}) | (write_vl_tag[1] & {4{allocate_slot[k][1]}}) | (vl_tag[k] & {4{hold}});
+    assign compare_enable[k] = (write_src_valid[0] & {5{allocate_slot[k][0]}}) | (write_src_valid[1] & {5{allocate_slot[k][1]}}) | (src_valid[k] & {5{hold}});
   end
 
   // Producer columns leaving this group
@@ -168,7 +233,7 @@ module cuesta_iq_group #(
   // entries
   logic any_allocate;
 
-  assign any_allocate = |alloc_valid;
+  assign any_allocate = |write_valid;
 
   // Broadcast isolation. The gates open while an entry of the group can
   // take a wake, on the terms of its ready gate, and one cycle ahead of the
@@ -232,10 +297,10 @@ module cuesta_iq_group #(
       .reset            (reset),
       .scan_en          (scan_en),
       .allocate_slot    (allocate_slot[k]),
-      .alloc_port       (alloc_port),
+      .alloc_port       (write_port),
       .alloc_latency    (alloc_latency),
       .alloc_occupancy  (alloc_occupancy),
-      .alloc_src_valid  (alloc_src_valid),
+      .alloc_src_valid  (write_src_valid),
       .alloc_dest_valid (alloc_dest_valid),
       .alloc_dest_kind  (alloc_dest_kind),
       .alloc_dest_tag   (alloc_dest_tag),

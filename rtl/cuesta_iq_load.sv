@@ -26,6 +26,7 @@ module cuesta_iq_load
   output logic [MASK_BITS-1:0]                port_cancel,
   output logic [MASK_BITS-1:0]                history_cancel,
   output logic [CANCEL_COPIES-1:0][LOAD_CHANNELS-1:0] request_cancel,
+  output logic [GROUPS-1:0][MASK_BITS-1:0]    group_cancel,
   output logic [2:0]                          exposed_phase,
   output logic [MASK_BITS-1:0]                retire_mask,
   output logic                                busy
@@ -112,6 +113,20 @@ module cuesta_iq_load
     .cancel_next (cancel_next),
     .cancel_mask (cancel_mask)
   );
+
+  // Each group of entries takes its own copy of the mask cancel as well,
+  // since the one register reached the far columns' masks too late (run
+  // 027). The register above stays for the load channels.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_mask_copy
+    cuesta_iq_cancel_copy #(
+      .WIDTH (MASK_BITS)
+    ) u_copy (
+      .clk         (clk),
+      .reset       (reset),
+      .cancel_next (cancel_next),
+      .cancel_mask (group_cancel[group])
+    );
+  end
 
   // The ports' read stages and the history take copies of their own, so
   // that the kill and the history's cancel start at a local flop rather
