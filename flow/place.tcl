@@ -104,6 +104,7 @@ repair_timing -setup -repair_tns 0 -max_iterations 1000 -skip_last_gasp
 # all keep more than 200 ps of slack goes to RVT, flops included. RVT is
 # about a quarter slower, which such a path can absorb.
 set recovered 0
+set recovered_cells [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] || [string match ICG* $master]} {
@@ -125,10 +126,40 @@ foreach inst [$block getInsts] {
     continue
   }
   replace_cell $sta_inst [lindex $cell 0]
+  dict set recovered_cells [get_full_name $sta_inst] $master
   incr recovered
 }
 estimate_parasitics -placement
 puts "RVT: $recovered cells with 200 ps of slack, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+
+# The pins' slack is read before the swaps ahead of them on a path take
+# effect, so a path of weak cells that each showed 200 ps could lose all of
+# it at once (run 028: WNS from -50.2 to -98.3 ps). Every recovered cell on
+# a path that now fails goes back to LVT, until no failing path holds one.
+for {set round 1} {$round <= 8} {incr round} {
+  set restored 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {![dict exists $recovered_cells $name]} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */[dict get $recovered_cells $name]] 0]
+      dict unset recovered_cells $name
+      incr restored
+      incr recovered -1
+    }
+  }
+  estimate_parasitics -placement
+  puts "RVT round $round: $restored cells back to LVT, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  if {$restored == 0} {
+    break
+  }
+}
 
 # Legalization
 detailed_placement
