@@ -36,8 +36,10 @@ Hand-off views
    * - ``final.spef``
      - parasitics extracted with the kit's rules (one set for all corners)
    * - ``sdc/``
-     - the constraints of the three modes (``func``, ``shift``, ``mbist``) and
-       their common interface file
+     - the constraints of the three modes (``func.sdc``, ``shift.sdc``,
+       ``mbist.sdc``), each written by STA on the final database with its
+       SPEF at SS, so that every clock, budget and exception is a number and
+       the files read without the project's flow or the sign-off tool
 
 Two checks of the project's own belong to the views. ``make abstract-check``
 compares each timing model with the block's own timing, and ``make
@@ -136,8 +138,9 @@ Each budget is the external share of the cycle: for an input, the time after
 the clock edge by which the sender has the data at the pin, and for an
 output, the time that the receiver needs after the pin. Both count from the
 mean clock arrival at the block's registers. The SDC sets them against the
-register clock pin nearest that mean (``u_free_list.pick_index[1]_reg/CLK``
-in run 016), with a minimum of 0 for hold.
+register clock pin nearest that mean (``-reference_pin`` in the written
+files, ``u_free_list.pick_index[1]_reg/CLK`` in run 016), with a minimum of
+0 for hold.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,8 @@
 KLAYOUT ?= klayout
 # The hold and power corners join the slow one from the clock tree on.
 BACKEND_CORNERS := SS FF
-BACKEND_SDC := flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc flow/sdc/interfaces.sdc
 VIEW_CORNERS := SS TT FF
+MODES := func shift mbist
 PIN_ORDER := $(foreach edge,north south east west,$(FLOW_BUILD)/pins_$(edge).txt)
 
 .PHONY: stitch cts route eco final views backend-clean
@@ -17,7 +17,7 @@ route: $(FLOW_BUILD)/routed.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(DESIGN)_$(corner).lib) $(FLOW_BUILD)/sdc/.copied $(PIN_ORDER)
+  $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(FLOW_BUILD)/sdc/$(mode).sdc) $(PIN_ORDER)
 
 $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt &: $(FLOW_BUILD)/placed.odb flow/stitch.tcl $(FLOW_SETUP)
 	$(OPENROAD_RUN) flow/stitch.tcl > $(FLOW_LOGS)/stitch.log 2>&1 || (tail -20 $(FLOW_LOGS)/stitch.log; exit 1)
@@ -85,10 +85,13 @@ $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef $(FLO
 $(FLOW_BUILD)/$(DESIGN)_TT.lib $(FLOW_BUILD)/$(DESIGN)_FF.lib: $(FLOW_BUILD)/$(DESIGN)_%.lib: $(FLOW_BUILD)/final.spef flow/views.tcl $(FLOW_SETUP)
 	CORNERS=$* EXTRACT=0 $(OPENROAD_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*.log; exit 1)
 
-$(FLOW_BUILD)/sdc/.copied: $(BACKEND_SDC)
+# Constraints of each mode as STA writes them on the final database, so
+# that the budgets stand as numbers against a named reference pin and no
+# installed script is sourced. A written file that still sources one fails.
+$(FLOW_BUILD)/sdc/%.sdc: $(FLOW_BUILD)/final.spef flow/hand_off_sdc.tcl $(FLOW_SETUP)
 	mkdir -p $(FLOW_BUILD)/sdc
-	cp $(BACKEND_SDC) $(FLOW_BUILD)/sdc/
-	touch $@
+	MODE=$* CORNERS=SS $(OPENROAD_RUN) flow/hand_off_sdc.tcl > $(FLOW_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/sdc_$*.log; exit 1)
+	@if grep -n -E '^[[:space:]]*source|/opt/' $@; then echo "$@ sources a script"; exit 1; fi
 
 # Pin order along each edge, from the final database
 pin-order: $(PIN_ORDER)
