@@ -211,7 +211,8 @@ position in microns from the die's lower-left corner, west to east on the
 north and south edges and south to north on the east and west edges. Every
 bus runs in ascending bit order in that direction.
 
-The spans below are from run 026's floorplan (die 234.252 x 146.340 um).
+The spans below are from run 028b's final database (die 235.494 x 147.150 um),
+as ``make pin-order`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +225,29 @@ The spans below are from run 026's floorplan (die 234.252 x 146.340 um).
    * - north
      - ``credit_ready``, ``credit_count``
      - 4
-     - 58.8 to 60.1
+     - 59.4 to 60.7
    * - north
      - dispatch slot 0 (``dispatch_uop[126:0]``)
      - 127
-     - 61.0 to 115.4
+     - 61.6 to 116.0
    * - north
      - ``dispatch_valid[0]``, ``rst_n``, ``clk``, ``dispatch_valid[1]``
      - 4
-     - 115.8 to 118.0, ``clk`` at 117.1, the middle of the edge
+     - 116.5 to 118.6, ``clk`` at 117.8, the middle of the edge
    * - north
      - dispatch slot 1 (``dispatch_uop[253:127]``)
      - 127
-     - 118.4 to 172.9
+     - 119.1 to 173.5
    * - north
      - ``wake_`` broadcasts 0 to 5, each as valid, kind and tag
      - 66
-     - 173.7 to 201.8
+     - 174.3 to 202.4
    * - south
      - FMA0, FMA1, permute, integer-vector: each port's ``issue_valid``,
        three segment sources, ``issue_payload``, predicate, vector length
        and destination
      - 4 x 115
-     - 14.5 to 47.3, 72.0 to 104.8, 129.5 to 162.3, 186.9 to 219.8
+     - 14.7 to 47.5, 72.4 to 105.3, 130.2 to 163.1, 188.0 to 220.9
    * - east
      - load channel 0, then channel 1, each as valid, kind, tag and cancel
      - 24
@@ -259,12 +260,12 @@ The spans below are from run 026's floorplan (die 234.252 x 146.340 um).
    * - west
      - ``test_mode``, ``scan_en``
      - 2
-     - 87.2 and 88.2
+     - 87.6 and 88.6
    * - west
      - ``scan_in[i]`` and ``scan_out[i]`` at the middle of the i-th eighth
        of the core
      - 16
-     - 11.1 to 136.3
+     - 9.6 to 125.4
 
 Each issue port's pins lie under its own macro pair, with the payload under
 the channel between the two banks, where both banks' read data leave. The

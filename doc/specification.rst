@@ -607,8 +607,10 @@ the largest die under that limit and ran at a higher utilization (run 024:
 12,479.9 um2 of cells, 230.15 x 143.37 um, 32,996 um2 at 46.42%). The
 two-cycle allocation brings the cells to 12,931.2 um2 (run 026), which
 would start at 48% on that die, so the outline follows 46% again: 234.25 x
-146.34 um (34,281 um2, 1.601:1) at 46.02%. The die area over the limit is
-a listed miss.
+146.34 um (34,281 um2, 1.601:1) at 46.02%. The groups' copies of the
+prepare fields and the mask cancel bring the cells to 13,097.5 um2 (run
+028) and the die to 235.49 x 147.15 um (34,653 um2, 1.600:1) at 46.01%.
+The die area over the limit is a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -820,4 +822,6 @@ synthesizes to 99,016 cells with 9,961 flops and 12,479.9 um2 of cells,
 247 um2 more than run 020. The two-cycle allocation's prepare registers,
 the sixth history cycle and its compares bring run 026 to 102,788 cells
 with 10,391 flops and 12,931.2 um2 of cells, after the table's source copy
-was dropped again.
+was dropped again. The groups' copies of the prepare fields (84 flops a group) and the
+four mask cancel copies bring run 028 to 103,394 cells with 10,751 flops
+and 13,097.5 um2.
