@@ -281,6 +281,26 @@ them.
      - n/a
      - 113,839 placed
      - 12,931.2 synthesized
+   * - 028
+     - 17a8699
+     - global route and repair
+     - -93.6 (placement), -158.6 (tree), -331.9 (global route), -319.0 (repaired)
+     - -13.8 (placement), -48.4 (tree), -163.3 (global route), -190.4 (repaired)
+     - -12.1 at FF (tree), -19.6 at FF (global route), -22.3 (repaired)
+     - 728 (ten iterations), 767 after repair
+     - n/a
+     - 113,242 placed
+     - 13,097.5 synthesized
+   * - 028b
+     - b27bb00 (run 028's global placement)
+     - detailed routing (one optimization pass), final database, GDS, views and sign-off checks; the ECO ran out of memory
+     - -53.2 (placement), -126.2 (tree), -240.2 (global route), -359.4 (repaired), -452.3 (extracted, SS), -61.0 (extracted, TT)
+     - -8.4 (placement), -50.1 (tree), -160.7 (global route), -147.9 (repaired), -339.2 (extracted, SS)
+     - -12.1 at FF (tree), -17.2 at FF (global route), -18.5 (repaired), -46.5 at FF (extracted)
+     - 759 (ten iterations), 710 after repair
+     - 41,091 (router); 1,914 LVS shorts
+     - 113,242 placed, 119,035 final
+     - 13,097.5 synthesized
 
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
@@ -291,5 +311,6 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``012_route_40h.rst``, ``013_place_40i.rst``, ``014_place_40j.rst``, ``015_place_40k.rst``, ``016_cts_40l.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
-``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``.
+``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
+``028_group_copies.rst`` (runs 028 and 028b).
 Pictures are in ``images/``.

@@ -8,95 +8,95 @@ an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
 850 MHz (1.176 ns), with 40 entries in four physical groups, about 114,000
 placed standard cells and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_027_small.png)
+![placed layout](runs/images/place_028.png)
 
-**Status: not signed off.** The head of the repository is run 027 (RTL of
-bdb50af, flow of 0b3fb1f), recorded in `runs/027_table_north.rst`, after
-run 026 in `runs/026_alloc2.rst` and run 025 in `runs/025_table_region.rst`.
-The array is built from four groups of ten entries, each a column of the
-die. Every entry owns a row of the older entries of its port and forms its
-own grant from one broadcast request vector, each group reads its own
-entries for the ports, which OR the four partial reads, and one producer
-table compares each new source with the queued latency-1 producers
-(specification, sections "The wakeup-select loop", "Physical groups" and
-"Producer table"). Allocation takes two cycles since bdb50af: a prepare
-cycle binds the port, forms the producer rows and matches the older part of
-the history, and the write cycle takes the registered results, so a ready
-micro-op leaves six cycles after it arrives, the statement of work's limit
-(specification, section "Pipeline"). That took every allocation write off
-the failing endpoints. Placed setup at SS is -29.8 ps (run 024: -47.1 ps),
--123.5 ps after the clock tree (-136.3), -311.3 ps on the global routes
-(-433.8) and -282.9 ps after repair on them (-325.3). The global routes
-overflow by 1,592 (run 024: 1,545) and by 1,800 after repair, with about
-600 congested gcells over the macro band between the inner pairs and about
-470 round the keep-out. On the global routes the largest failing class is
-now the write cycle's compare of the incoming sources with this cycle's
-broadcasts, whose tags run from the prepare registers in the north strip to
-every entry, then the load cancel registers, whose single mask copy reaches
-every entry, and the loop's own tail from a request through the grant and
-the group reads into the ports' schedules and the history. No design after run
-011 (RTL of ccbf1a2) has been routed in detail: run 024's detailed routing
-was stopped after its first pass with 112,840 violations. Run 011's GDS went
-through a whole sign-off run in every mode and corner, recorded in
-`runs/signoff.csv` (verdict and excerpts in `runs/011_signoff.txt`); its
-routing is not clean and its setup misses by about a period with extracted
-wires. The die is 34,281 um2 at the specification's 46% starting
-utilization, over the 33,000 um2 limit (listed in `signoff/pending`).
+**Status: not signed off.** The head of the repository is run 028b (RTL of
+17a8699, flow of b27bb00), recorded with run 028 in
+`runs/028_group_copies.rst`. The array is built from four groups of ten
+entries, each a column of the die. Every entry owns a row of the older
+entries of its port and forms its own grant from one broadcast request
+vector, each group reads its own entries for the ports, which OR the four
+partial reads, and one producer table compares each new source with the
+queued latency-1 producers (specification, sections "The wakeup-select
+loop", "Physical groups" and "Producer table"). Allocation takes two cycles,
+so a ready micro-op leaves six cycles after it arrives, the statement of
+work's limit (specification, section "Pipeline"), and each group loads its
+own copy of the prepare registers' valid bits, port and source tags and of
+the mask cancel. That took the source tags off the failing endpoints and
+halved the global routes' overflow: 759 after ten iterations and 710 after
+repair (run 027: 1,592 and 1,800). Placed setup at SS is -53.2 ps, -126.2 ps
+after the clock tree, -240.2 ps on the global routes and -359.4 ps after
+repair on them.
+
+Run 028b is the first design of the revision routed in detail. One
+optimization pass of the detailed router left 41,091 violations, mostly
+spacing and end-of-line rules on M2 and M3, and the ECO stage ran out of
+memory, so the final database, its GDS and the views were made from the
+routed database without the ECO. Its sign-off run is recorded in
+`runs/028b_signoff.txt`. Size, structure, placement, equivalence, grid,
+RTL, gate-level simulation, power, macros, crossings, parasitics, corners,
+clocks, constraints and exceptions pass; setup misses by 452.3 ps at SS
+with extracted wires, hold by 46.5 ps at FF, and routing, DRC, LVS, slew
+and IR drop are open. The die is 34,653 um2 at the
+specification's 46% starting utilization, over the 33,000 um2 limit (listed
+in `signoff/pending`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -29.8 ps placed (TNS -1.8 ns), -123.5 ps after the clock tree, -311.3 ps on the global routes and -282.9 ps after repair on them (run 027); run 024: -47.1, -136.3, -433.8 and -325.3 ps; -1,231.9 ps with extracted wires (run 011) | 027 (bdb50af, 0b3fb1f), 024 (3f2223a), 011 (ccbf1a2) |
-| hold at FF | WNS >= 0 | -24.0 ps after the clock tree with 1,471 hold cells, 43 pins left short where setup could not carry more, -92.0 ps on the global routes and -92.4 ps after repair on them (run 027); run 024: -11.2, -128.6 and -137.0 ps; -99.5 ps with extracted wires (run 011) | 027 (bdb50af, 0b3fb1f), 024 (3f2223a), 011 (ccbf1a2) |
-| full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits; 1.996 before it | bench `workload` on the RTL of bdb50af (7176193 before) |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 011's netlists | bench `chains` on the RTL of bdb50af, signoff gatesim (run 011, ccbf1a2) |
-| latency with ready sources | 6 cycles at most | 6 cycles (5 before the two-cycle allocation) | every bench run on the RTL of bdb50af (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 8.3% placed (run 027), 10.8% (run 026), 15.9% (run 024); 8.8% in the final database (run 011) | 027 (bdb50af, 0b3fb1f), 024 (3f2223a), 011 (ccbf1a2), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.50% (10,235 of 10,391, 232 gates) in the synthesized netlist (run 026, as in 027); 97.55% in the final netlist (run 011) | 026 (bdb50af), 011 (ccbf1a2), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -20.4 to +36.6 ps of the mean at SS and -12.5 to +36.6 ps at FF after the clock tree, 865 port registers, none outside 58.8 ps (run 027); signoff clocks passed the window with extracted wires and failed clock slew (189 pins, run 011) | 027 (bdb50af, 0b3fb1f), 011 (ccbf1a2) |
-| clock skew across the loop's registers | 20 ps (timing budget) | 26.7 ps at SS, 15.3 ps at FF over 2,084 registers (run 027); 25.0 ps in run 024 | 027 (bdb50af, 0b3fb1f), 024 (3f2223a), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 234.25 x 146.34 um, 34,281 um2, a listed miss: the two-cycle allocation's netlist needs it at 46%; run 024: 32,996 um2 at 46.42% | 026 and 027 (bdb50af, 96c6ae5), 024 (3f2223a) |
-| utilization at the floorplan | 46% | 46.02% | 026 and 027 (bdb50af) |
-| die aspect | 1.6:1 | 1.601:1 | 026 and 027 (bdb50af) |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -452.3 ps with extracted wires on the routed database without its ECO (2,893 endpoints, TNS -339.2 ns), -61.0 ps at TT; -53.2 ps placed, -126.2 ps after the clock tree, -240.2 ps on the global routes and -359.4 ps after repair on them (run 028b); run 027: -29.8, -123.5, -311.3 and -282.9 ps | 028b (17a8699, b27bb00), signoff slack |
+| hold at FF | WNS >= 0 | -46.5 ps at FF (88 endpoints), -44.4 ps at SS, with extracted wires on the routed database, which lacks the ECO's 122 hold buffers; -12.1 ps after the clock tree with 1,579 hold cells, 5 of them on paths under 50 ps of setup slack and 32 pins left short (run 028b) | 028b (17a8699, b27bb00), signoff slack |
+| full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of 17a8699 (signoff bench) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 028b's synthesized netlist | bench `chains` on the RTL of 17a8699, signoff gatesim (run 028b) |
+| latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of 17a8699 (model comparison and the exact-cycle checks) |
+| SLVT share of instances | 25% at most | 6.4% in the final database (7,642 of 119,035), 6.8% placed | 028b (17a8699, b27bb00), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.33% (10,571 of 10,751, 232 gates) in the final netlist | 028b (17a8699, b27bb00), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -18.9 to +13.1 ps of the mean at SS and -11.3 to +23.4 ps at FF after the clock tree, 889 port registers, none outside 58.8 ps; signoff's clocks check (clock slew and the port window) passes on the final database | 028b (17a8699, b27bb00), `flow/cts.tcl` report |
+| clock skew across the loop's registers | 20 ps (timing budget) | 24.9 ps at SS and 18.4 ps at FF over 2,084 registers in the final database; 24.1 ps at SS and 17.9 ps at FF after the clock tree over 2,084 registers (run 028b; run 027: 26.7 ps) | 028b (17a8699, b27bb00), `scripts/clock_skew.tcl` |
+| die area | 33,000 um2 at most | 235.49 x 147.15 um, 34,653 um2, a listed miss: the netlist needs it at 46% | 028 and 028b (17a8699) |
+| utilization at the floorplan | 46% | 46.01% | 028 and 028b (17a8699) |
+| die aspect | 1.6:1 | 1.600:1 | 028 and 028b (17a8699) |
 | keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges (run 027's floorplan, CI's floorplan check) | 027 (bdb50af), floorplan check |
-| instances | about 50,000 planned, 100,000 ceiling | 102,788 synthesized and 113,839 placed (run 027), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; 91,902 in run 011's final database | 027 (bdb50af, 0b3fb1f), 011 (ccbf1a2) |
-| scan chains within 10 flops | balanced | 8 chains of 1,298 to 1,299 flops, 566 buffers on hops over 10 um (run 027); all shift through on run 011's final netlist (873 or 874 a chain) | 027 (bdb50af, 0b3fb1f), 011 (ccbf1a2), `scripts/scan_shift.py` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 13.3%, `quarter_mix` 48.9% (the fixed-rate `quarter` 50.5%) at SS, and 5.2%, 44.3% (46.0%) at TT, on run 027's repaired global-route netlist with placement wires; leakage is 1.9 to 2.2 mW of every SS figure (full load 23.5 mW) with 8.3% SLVT; run 024's clock-tree netlist gave 18.8% and 50.5% at SS with 15.9% SLVT; run 011's final netlist gave 14.9% and 52.3% at SS | 027 (bdb50af, 0b3fb1f), 024 (3f2223a), 011 (ccbf1a2), `scripts/power_ratios.py` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist | 011 (ccbf1a2), `scripts/four_state.py` |
-| static IR drop | 2.4% at full load | 1.75% on VDD and 1.66% on VSS at the bump feeds (signoff ir, passes) | 011 (ccbf1a2) |
-| routing, DRC, LVS | clean | global routes overflow by 1,592 after ten iterations and by 1,800 after repair, about 600 congested gcells over the macro band between the inner pairs and 470 round the keep-out (run 027; run 026 with the table over the band: 7,581; run 024: 1,545); no design of the revision is routed in detail; run 011: signoff routing 40,022 shorts, DRC spacing errors, LVS 2,581 shorts | 027 (bdb50af, 0b3fb1f), 026, 024 (3f2223a), 011 (ccbf1a2) |
+| instances | about 50,000 planned, 100,000 ceiling | 103,394 synthesized, 113,242 placed and 119,035 in the final database (run 028b), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 028b (17a8699), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 028b (17a8699, b27bb00), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 11.6%, `quarter_mix` 48.7% (the fixed-rate `quarter` 50.3%) at SS, and 5.3%, 45.1% (46.8%) at TT, on the final netlist with its extracted SPEF; full load 25.0 mW at SS; quarter_mix is a listed miss | 028b (17a8699, b27bb00), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 028b (17a8699, b27bb00), `make four-state` |
+| static IR drop | 2.4% at full load | 2.78% on VDD at a clock leaf buffer by the keep-out's south edge, where run 028's floorplan clipped the VDD rail (mended in 87c72b7, not yet run through the flow; signoff ir fails; run 011: 1.75%) | 028b (17a8699, b27bb00) |
+| routing, DRC, LVS | clean | 41,091 router violations after one optimization pass (global routes: 710 overflow after repair), signoff routing 3 of 40 items, DRC 3 of 17 sampled rule groups, LVS 1,914 shorts | 028b (17a8699, b27bb00) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
-design, bench, coverage (709 of 709 lines and 248 of 248 branches) and
-mutant checks (86.7% of the 30 mutants of the whole design caught, 80% of
-the 20 on control). On run 011's final netlist and database gate-level
-simulation, equivalence, structure, crossings, placement and the grid
-passed. The floorplan, scan stitching and the balanced clock tree are in
-place. The survivors of the mutant check change power or nothing: 14 (a
-stuck bit 1 of the credit count in a compare against 7, which reads only
-bits 3 to 5) is equivalent; 15 holds one clock gate open through its test
-enable; 18 and 92 hold the root clock gate open while the queue is idle
-(18 as its unregistered enable term stuck at 1); 27
-keeps a group's broadcast isolation open by reading one entry as waiting;
-105 inverts a group's valid term in that isolation's enable, whose other
-terms (an entry waiting, an allocation coming, the 32-cycle hold) kept the
-group awake whenever an entry could take a wake in every bench run (seen in
-the runs, not proved); 97 and 106 hold an entry's live bit, which only
-keeps ready-bit gates open. signoff's design check keeps the bench
-from looking inside the design, so these stand as listed survivors. What is
-open is listed in `signoff/pending`, each row with its figure and cause.
+design, bench, coverage (731 of 731 lines and 256 of 256 branches) and
+mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
+20 on control), all on the RTL of 17a8699. On run 028b's final database,
+GDS and synthesized netlist, signoff's size, structure, placement, equiv,
+grid, rtl, gatesim, power, macros, crossings, parasitics and corners checks
+passed, and the project's scan shift, four-state, memory BIST, clock-gating
+and SLVT checks passed on the final netlist. The survivors of the mutant
+check change power or nothing: 14 (a stuck bit 1 of the credit count in a
+compare against 7, which reads only bits 3 to 5) is equivalent; 18 and 92
+hold the root clock gate open while the queue is idle (18 as its
+unregistered enable term stuck at 1); 27 keeps a group's broadcast
+isolation open by reading one entry as waiting; 105 inverts a group's valid
+term in that isolation's enable, whose other terms (an entry waiting, an
+allocation coming, the 32-cycle hold) kept the group awake whenever an
+entry could take a wake in every bench run (seen in the runs, not proved);
+97 and 106 hold an entry's live bit, which only keeps ready-bit gates open.
+signoff's design check keeps the bench from looking inside the design, so
+these stand as listed survivors. What is open is listed in
+`signoff/pending`, each row with its figure and cause.
 
-Next steps, from the paths of run 027 on its global routes. The prepare
-registers' tags and port need a copy in each group's column, as the request
-cancel has, so that the write cycle's compare and the older vector start
-next to their entries, and the mask cancel needs copies per group too. The
-loop's tail sets the rest: a request crosses the array, a grant forms in
-another column, and the group reads, their OR and the ports' schedule and
-history updates follow in the same cycle. The schedules' tag and kind
-slots and the history's tags take their values from the grant read, which
-could come from the read stage's registers a cycle later with the same
-behaviour at the ports. The loop's registers need about 7 ps less spread.
+Next steps, from run 028b. Routing comes first: one optimization pass left
+41,091 violations and the second removed only 3%, so the violations need to
+be mapped against the congestion and the cell density before the next
+placement, and the ECO must route in a session of its own after its repair
+is saved, since beside the extracted parasitics it ran out of memory. For
+setup, the failing classes on run 028's global routes start at the
+history's and the ports' cancel registers (the write cycle's match against
+the two newest history cycles, about 590 endpoints), at the loop's tail
+into the port schedules and the history (about 400), and at the free list's
+awake flops and one-hot picks (about 390). The loop's registers need about
+5 ps less spread.
 
 Known weaknesses:
 
@@ -112,17 +112,26 @@ Known weaknesses:
 - The lockstep simulation of the two-cycle allocation against the previous
   RTL kept the ring idle, so FMA binding mode 1, BIST and disabled load
   speculation were covered there only by the bench.
+- `scripts/check_floorplan.tcl` with `CHAINS=required` loses chains 0 to 3
+  of run 028b's final database in its trace (lengths -1), while `make
+  scan-shift` shifts all eight chains through the same netlist; the break
+  in the trace was not found.
+- The ECO stage holds the extracted parasitics and the timing graph beside
+  the detailed router, and on run 028b it ran out of memory (48.9 GB), so
+  its repairs never reached a database.
 - The timing models leave out the block's derates, so they are up to 35 ps
   optimistic at SS against the block's own timing (doc/integration.rst).
 
 **RTL freeze** of the revised design is declared at commit 9ca681c. A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit. Three such changes have landed since: 7176193 registers
+named in its commit. Four such changes have landed since: 7176193 registers
 the root clock gate's enable, for run 019's worst endpoint after the clock
 tree, the producer table (480fd70 and 3f2223a), for the allocation
 compare that was the worst path of runs 020 and 021, and the two-cycle
 allocation (bdb50af), for run 024's failing endpoints on the global routes,
-nearly all allocation writes about 22 cells deep.
+nearly all allocation writes about 22 cells deep, and the groups' copies of
+the prepare fields and the mask cancel (17a8699), for run 027's two largest
+failing classes on the global routes.
 
 This is one flat level, so signoff's flat timing across a hierarchy does not
 apply.
