@@ -155,7 +155,7 @@ the floorplan and scan check, `signoff run --early` on the placed database,
 the share of flops behind clock gates and the directed protocol cases (about
 25 s at four threads, nearly all of it the Verilator build). `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took about 11 minutes on b47405e, beside a flow run at four threads (15 to 20 minutes on earlier commits).
+took about 13 minutes on 87c72b7 (11 minutes on b47405e).
 
 ## Building
 
