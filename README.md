@@ -5,7 +5,7 @@ up to two micro-ops a cycle from rename over a credit link, wakes their
 sources from six result-tag broadcasts (four issue ports and two load
 returns), and issues up to four a cycle on two FMA ports, a permute port and
 an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
-850 MHz (1.176 ns), with 40 entries in four physical groups, about 114,000
+850 MHz (1.176 ns), with 40 entries in four physical groups, about 113,000
 placed standard cells and eight 64 x 64 payload macros.
 
 ![placed layout](runs/images/place_028.png)
@@ -32,7 +32,10 @@ Run 028b is the first design of the revision routed in detail. One
 optimization pass of the detailed router left 41,091 violations, mostly
 spacing and end-of-line rules on M2 and M3, and the ECO stage ran out of
 memory, so the final database, its GDS and the views were made from the
-routed database without the ECO. Its sign-off run is recorded in
+routed database without the ECO. The views (`make views`: GDS, netlist,
+SPEF, abstract, timing models at SS, TT and FF, each mode's constraints
+written out by STA, and the pin order) were built from it. Its sign-off
+run is recorded in
 `runs/028b_signoff.txt`. Size, structure, placement, equivalence, grid,
 RTL, gate-level simulation, power, macros, crossings, parasitics, corners,
 clocks, constraints and exceptions pass; setup misses by 452.3 ps at SS
@@ -55,7 +58,7 @@ in `signoff/pending`).
 | die area | 33,000 um2 at most | 235.49 x 147.15 um, 34,653 um2, a listed miss: the netlist needs it at 46% | 028 and 028b (17a8699) |
 | utilization at the floorplan | 46% | 46.01% | 028 and 028b (17a8699) |
 | die aspect | 1.6:1 | 1.600:1 | 028 and 028b (17a8699) |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges (run 027's floorplan, CI's floorplan check) | 027 (bdb50af), floorplan check |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | centred at 40% and 55% of the die from its west and south edges within the check's 0.1 um (run 028b's final database); since 87c72b7 an edge that falls on a row boundary moves 30 nm off it, so that no supply rail is clipped | 028b (17a8699, b27bb00), `scripts/check_floorplan.tcl` |
 | instances | about 50,000 planned, 100,000 ceiling | 103,394 synthesized, 113,242 placed and 119,035 in the final database (run 028b), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 028b (17a8699), signoff size, `scripts/cell_mix.tcl` |
 | scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 028b (17a8699, b27bb00), `make scan-shift` |
 | idle and quarter-rate power | 15% and 45% of full load | idle 11.6%, `quarter_mix` 48.7% (the fixed-rate `quarter` 50.3%) at SS, and 5.3%, 45.1% (46.8%) at TT, on the final netlist with its extracted SPEF; full load 25.0 mW at SS; quarter_mix is a listed miss | 028b (17a8699, b27bb00), `make power-ratios` |
