@@ -140,9 +140,9 @@ set keepout_y [expr {0.55 * $die_height - $keepout_size / 2.0}]
 
 # An edge of the keep-out that falls on a row boundary clips the supply
 # rail there: in run 028's floorplan a tap cell in the row below it was left
-# off VDD (check_power_grid, PSM-0069). Such an edge
-# is moved to 30 nm inside the row above or below it, within the 0.1 um that
-# the keep-out's placement allows.
+# off VDD (check_power_grid, PSM-0069). Such an edge is moved to 30 nm
+# inside the row above or below it, within the 0.1 um that the keep-out's
+# placement allows.
 foreach edge {0.0 1.0} {
   set offset [expr {fmod($keepout_y + $edge * $keepout_size - $core_yl, $row_height)}]
   if {$offset < 0.03} {

@@ -103,7 +103,6 @@ repair_timing -setup -repair_tns 0 -max_iterations 1000 -skip_last_gasp
 # Leakage is two thirds of idle power at SS, so every LVT cell whose pins
 # all keep more than 200 ps of slack goes to RVT, flops included. RVT is
 # about a quarter slower, which such a path can absorb.
-set recovered 0
 set recovered_cells [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -127,10 +126,9 @@ foreach inst [$block getInsts] {
   }
   replace_cell $sta_inst [lindex $cell 0]
   dict set recovered_cells [get_full_name $sta_inst] $master
-  incr recovered
 }
 estimate_parasitics -placement
-puts "RVT: $recovered cells with 200 ps of slack, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts "RVT: [dict size $recovered_cells] cells with 200 ps of slack, WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
 # The pins' slack is read before the swaps ahead of them on a path take
 # effect, so a path of weak cells that each showed 200 ps could lose all of
@@ -151,7 +149,6 @@ for {set round 1} {$round <= 8} {incr round} {
       replace_cell $inst [lindex [get_lib_cells */[dict get $recovered_cells $name]] 0]
       dict unset recovered_cells $name
       incr restored
-      incr recovered -1
     }
   }
   estimate_parasitics -placement
