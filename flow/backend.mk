@@ -46,11 +46,18 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLO
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
 
-# Post-route ECO, on the routing threads for the same reason. Its database is
-# what the final stage and every view read.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SETUP)
-	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
+# Post-route ECO, on the routing threads for the same reason. The repair
+# and the detailed route are sessions of their own, so that the router runs
+# without the timing graph beside it. Its database is what the final stage
+# and every view read.
+ECO_RUN = THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+$(FLOW_BUILD)/eco_repaired.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SETUP)
+	ECO_STEP=repair $(ECO_RUN) > $(FLOW_LOGS)/eco_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_repair.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/eco_repair.txt
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl $(FLOW_SETUP)
+	ECO_STEP=route $(ECO_RUN) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_SETUP)
@@ -118,5 +125,5 @@ abstract-check:
 
 backend-clean:
 	rm -rf $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt $(FLOW_BUILD)/cts.odb \
-	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/global_repaired.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
+	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/global_repaired.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco_repaired.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
 	  $(FLOW_BUILD)/$(DESIGN)*.lib $(FLOW_BUILD)/$(DESIGN).lef $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/sdc

@@ -4,6 +4,18 @@ read_db $::env(BUILD_DIR)/final.odb
 source flow/setup.tcl
 set corner $::env(CORNERS)
 
+# Parasitics
+# They come before the constraints, because the port budgets count from a
+# register whose clock arrives at the mean of the routed tree, as in the
+# hand-off constraints (hand_off_sdc.tcl).
+# One extraction serves every corner, since the kit has one set of rules.
+if {$::env(EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/final.spef
+}
+read_spef $build/final.spef
+
 # Constraints
 # block_views asks the constraints to leave out the input drivers, which
 # write_timing_model would otherwise count into every arc.
@@ -11,22 +23,6 @@ set ::clock_tree_built 1
 set ::block_views 1
 read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
-
-# Parasitics
-# One extraction serves every corner, since the kit has one set of rules.
-# A database without detailed routes extracts nothing, so a trial of the
-# views before routing sets ESTIMATE=1 and writes the placement estimate in
-# the SPEF's place.
-if {$::env(EXTRACT)} {
-  if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
-    estimate_parasitics -placement -spef_file $build/final.spef
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/final.spef
-  }
-}
-read_spef $build/final.spef
 
 # Netlist and abstract
 # The netlist leaves out fill, taps and decap, which have no function.
