@@ -4,6 +4,13 @@ source flow/setup.tcl
 read_sdc flow/sdc/func.sdc
 set block [ord::get_db_block]
 
+# Cells of the global placement
+# The stage's own cells are found by name against this list (below).
+set globally_placed [dict create]
+foreach inst [$block getInsts] {
+  dict set globally_placed [$inst getName] 1
+}
+
 # History gate's lead
 # The history's clock gate sits about 240 ps ahead of its flops in the tree
 # (run 026: 243 ps at SS), and its enable gathers every entry's request
@@ -34,6 +41,25 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Spreading with the stage's cells
+# The port buffers, fanout trees and electrical repair add about a quarter
+# to the cell area after global placement has spread the cells at 60%, and
+# they land where the loop's wide nets are, so run 028b's routed cells came
+# to 65 to 78% in 70 of the core's 10 um squares. The detailed router's
+# violations rose with that density: about 40 a square up to 55%, 143 at
+# 60 to 65%, 238 at 70 to 75% and 371 above. The new cells are therefore
+# left to the global placer, which places them with the rest held and then
+# spreads all cells again.
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $globally_placed [$inst getName]]} {
+    $inst setPlacementStatus NONE
+    incr new_cells
+  }
+}
+puts "spreading: $new_cells cells of this stage"
+global_placement -incremental -density 0.60 -skip_io
 
 # Timing repair
 # Only the worst endpoint is repaired in each iteration (-repair_tns 0). The
