@@ -21,7 +21,7 @@ FLOW_SDC := $(wildcard flow/sdc/*.sdc)
 FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(FLOW_BUILD)/lib/.prepared
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan grid scan global place flow-ci check-floorplan flow-clean
+.PHONY: synth floorplan grid scan global place flow-ci check-floorplan check-bump-sources flow-clean
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -86,7 +86,17 @@ flow-ci: $(FLOW_BUILD)/ci/global.odb
 	  grep -E "^(PASS|FAIL|Error)" $(FLOW_LOGS)/ci_checks_$$mode.log; \
 	done; \
 	PLACEMENT=global PLACED_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) check-bump-sources || status=1; \
 	exit $$status
+
+# The sign-off's supply feed points must be the ones the grid's bumps give.
+# Run 028b's IR drop was read with feed points from an older, smaller die.
+check-bump-sources: $(FLOW_BUILD)/grid.odb
+	$(OPENROAD_RUN) scripts/bump_sources.tcl > $(FLOW_LOGS)/bump_sources.log 2>&1
+	grep '^sources' $(FLOW_LOGS)/bump_sources.log > $(FLOW_BUILD)/bump_sources.txt
+	grep '^sources' signoff/cuesta_iq.toml | diff -q - $(FLOW_BUILD)/bump_sources.txt > /dev/null \
+	  && echo "PASS supply feed points match the grid's bumps" \
+	  || (echo "FAIL supply feed points in signoff/cuesta_iq.toml differ from scripts/bump_sources.tcl on the grid"; exit 1)
 
 check-floorplan:
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
