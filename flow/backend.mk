@@ -46,19 +46,36 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLO
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
 
-# Post-route ECO, on the routing threads for the same reason. The repair
+# Post-route ECO, on its own fixed thread count for the same reason. The repair
 # and the detailed route are sessions of their own, so that the router runs
 # without the timing graph beside it. Its database is what the final stage
 # and every view read.
-ECO_RUN = THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl
+# At 14 threads run 029's ECO route reached 48.6 GB in its first pass and was
+# stopped by the system, so the route step runs at 8. Passes after the fourth took run
+# 029's detailed route only from 3,023 to 1,769 violations in 40 minutes.
+ECO_ROUTE_THREADS := 8
+ECO_ITERATIONS ?= 4
+ECO_RUN = THREADS=$(1) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(1) flow/eco.tcl
 $(FLOW_BUILD)/eco_repaired.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SETUP)
-	ECO_STEP=repair $(ECO_RUN) > $(FLOW_LOGS)/eco_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_repair.log; exit 1)
+	ECO_STEP=repair $(call ECO_RUN,$(ROUTE_THREADS)) > $(FLOW_LOGS)/eco_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_repair.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco_repair.txt
 
+# The route step ran out of memory on run 029 at 8 threads too (47.6 GB
+# seven minutes into its first pass), so by default the stage passes the
+# routed database on unchanged and says so in its report. ECO=1 runs the
+# repair and its route.
+ECO ?= 0
+ifeq ($(ECO),1)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl $(FLOW_SETUP)
-	ECO_STEP=route $(ECO_RUN) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
+	ECO_STEP=route $(call ECO_RUN,$(ECO_ROUTE_THREADS)) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
+else
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb
+	cp $< $@
+	echo "No post-route ECO: eco.odb is routed.odb unchanged (ECO=0, the route step does not fit in memory)" > $(FLOW_BUILD)/reports/eco.txt
+	@cat $(FLOW_BUILD)/reports/eco.txt
+endif
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_SETUP)
 	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/finish.tcl > $(FLOW_LOGS)/finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/finish.log; exit 1)
