@@ -336,6 +336,41 @@ proc chain_step {iterm} {
   return -1
 }
 
+# Where a flop's output also drives logic, a one-input cell on its net may
+# be functional. Only one whose output reaches the next chain element
+# through one-input cells is followed.
+proc cell_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc leads_to_chain {block chain iterm depth} {
+  set net [cell_output [$iterm getInst]]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[[$block findBTerm "scan_out\[$chain\]"] getNet] eq $net} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set rank [chain_step $term]
+    if {$rank >= 0 && $rank <= 2} {
+      return 1
+    }
+    if {$rank == 3 && $depth > 0 && [leads_to_chain $block $chain $term [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc chain_length {block chain limit} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -350,6 +385,9 @@ proc chain_length {block chain limit} {
         continue
       }
       set rank [chain_step $iterm]
+      if {$rank == 3 && ![leads_to_chain $block $chain $iterm 8]} {
+        continue
+      }
       if {$rank >= 0 && $rank < $best_rank} {
         set best $iterm
         set best_rank $rank
