@@ -301,7 +301,16 @@ them.
      - 41,091 (router); 1,914 LVS shorts
      - 113,242 placed, 119,035 final
      - 13,097.5 synthesized
-
+   * - 029
+     - c1224d8 (floorplan of 87c72b7), ECO off from 6db8691
+     - detailed routing (ten optimization passes), final database, GDS, views and sign-off checks; the ECO's route ran out of memory
+     - -36.3 (placement), -119.9 (tree), -319.6 (global route), -275.1 (repaired), -438.5 (extracted, SS), -90.8 (extracted, TT)
+     - -1.2 (placement), -40.4 (tree), -174.4 (global route), -162.5 (repaired), -311 (extracted, SS)
+     - -20.4 at FF (tree), -81.9 at FF (global route), -106.7 (repaired), -125.8 at FF (extracted)
+     - 456 (ten iterations), 460 after repair
+     - 1,769 (router); 42 LVS shorts
+     - 113,261 placed
+     - 13,097.5 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -312,5 +321,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b).
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``.
 Pictures are in ``images/``.
