@@ -178,10 +178,15 @@ the keep-out, which blocks M2 to M6. The tree was built and balanced on
 straight wires, and the router takes such a net round the keep-out or up to
 M7, so the prepare clock's trunk arrives late at every register west and
 north of it. The hold repair on the global routes (-106.7 ps) shows the
-same paths. The fix is in the tree, not the repair: the tree's trunks must
-not cross the keep-out (its branch points placed on one side, or the
-keep-out held as a blockage for the tree's buffers and wires), or clock
-nets given M7 over it. That needs a new tree and routes, which did not fit
+same paths. The fix is in the tree, not the repair. Below M8 only the
+vertical M7 may cross the keep-out, so a trunk that crosses it east to west
+must go round, and the tree's branch points must stay on one side of it,
+or the tree must be balanced on routed clock wires. On the clock-tree
+database, 17 clock nets have a driver and a load on opposite sides of the
+keep-out (the root and prepare clocks' trunks and 14 field-clock nets of
+entries in group 1, 93 loads in all), 6 of those pairs east to west and 59
+south to north, most from a buffer on the keep-out's south edge to flops
+north of it. That needs a new tree and routes, which did not fit
 this session, so it stays open.
 
 Post-route ECO
@@ -215,7 +220,11 @@ DEF. ``make views`` wrote the netlist, the SPEF, the abstract, the timing
 models at SS, TT and FF, each mode's constraints and the pin order from
 that database (the pin order is committed in ``doc/pins/``). The sign-off
 checks ran on it in four parts at once, and the project's own checks after
-the views; excerpts are in ``029_signoff.txt``.
+the views. The parts ran a second time with ``--record``, which renewed
+``runs/signoff.csv`` (its figures were run 011's), with the same results
+except that the IR drop and clocks items no longer met stale pending rows.
+Excerpts of the second run, with drc and lvs from the first, are in
+``029_signoff.txt``.
 
 .. list-table::
    :header-rows: 1

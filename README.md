@@ -93,8 +93,9 @@ these stand as listed survivors. What is open is listed in
 Next steps, from run 029. The clock tree comes first: its trunks that cross
 the keep-out are routed round it, so the write cycle's registers are
 clocked up to 218 ps late at FF and hold misses by 125.8 ps. The tree's
-branch points must stay on one side of the keep-out, or its clock nets be
-given M7 over it. The scan-enable nets need a tree by location (1,852 of
+branch points must stay on one side of the keep-out, since below M8 only
+the vertical M7 may cross it, or the tree must be balanced on routed clock
+wires. The scan-enable nets need a tree by location (1,852 of
 the 4,537 slew violations at SS are on 158 such nets of about 80 loads). The
 routing violations and the LVS shorts that remain lie at the keep-out's
 corners, and the ECO's detailed route must fit in memory, since its repair
