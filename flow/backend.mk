@@ -50,9 +50,10 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLO
 # and the detailed route are sessions of their own, so that the router runs
 # without the timing graph beside it. Its database is what the final stage
 # and every view read.
-# At 14 threads run 029's ECO route reached 48.6 GB in its first pass and was
-# stopped by the system, so the route step runs at 8. Passes after the fourth took run
-# 029's detailed route only from 3,023 to 1,769 violations in 40 minutes.
+# At 14 threads run 029's ECO route reached 48.6 GB in its first pass and
+# was stopped by the system, so the route step runs at 8. Passes after the
+# fourth took run 029's detailed route only from 3,023 to 1,769 violations
+# in 40 minutes.
 ECO_ROUTE_THREADS := 8
 ECO_ITERATIONS ?= 4
 ECO_RUN = THREADS=$(1) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(ECO_ITERATIONS) \

@@ -399,13 +399,7 @@ proc chain_length {block chain limit} {
     if {$best_rank == 0} {
       incr length
     }
-    set next "NULL"
-    foreach term [[$best getInst] getITerms] {
-      if {[$term isOutputSignal]} {
-        set next [$term getNet]
-      }
-    }
-    set net $next
+    set net [cell_output [$best getInst]]
   }
   return -1
 }
