@@ -103,6 +103,124 @@ foreach inst [$block getInsts] {
   incr builder_delays
 }
 
+# Clock wires across the keep-out
+# The keep-out blocks M2 to M6, and clock wires route on M4 to M7, so a
+# clock net whose driver and a load lie on opposite sides of the keep-out,
+# both within its band, is routed round it, and horizontally only round
+# it. The builder places its buffers on straight wires, and the padding
+# below balances estimated wires, so none of them sees that detour. In run
+# 029 the level-0 nets of the root and prepare clocks carried 0.51 and 0.66
+# fF a um of their placed span once routed, against a median of 0.23 for
+# the other clock nets, and clocked the write cycle's registers up to 218
+# ps late at FF. Each tree buffer that drives such a net moves out of the
+# band to the keep-out's nearer edge, keeping its other coordinate. Its
+# wires then run along the keep-out's edge, where the router can follow
+# them, and their length is in the estimate that the padding balances.
+set keepout_box ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M2"} {
+    set keepout_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout_box eq ""} {
+  error "no M2 obstruction for the keep-out in the database"
+}
+lassign $keepout_box keepout_xl keepout_yl keepout_xh keepout_yh
+set keepout_gap [ord::microns_to_dbu 0.5]
+
+proc inside {value low high} {
+  return [expr {$value > $low && $value < $high}]
+}
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Direction in which a net's driver must leave the keep-out's band:
+# "" for none, else x or y.
+proc keepout_crossing {net} {
+  global keepout_xl keepout_yl keepout_xh keepout_yh
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return [list "" ""]
+  }
+  lassign [iterm_centre $driver] dx dy
+  foreach load $loads {
+    lassign [iterm_centre $load] lx ly
+    if {[inside $dy $keepout_yl $keepout_yh] && [inside $ly $keepout_yl $keepout_yh] &&
+        (($dx < $keepout_xl && $lx > $keepout_xh) || ($dx > $keepout_xh && $lx < $keepout_xl))} {
+      return [list $driver y]
+    }
+    if {[inside $dx $keepout_xl $keepout_xh] && [inside $lx $keepout_xl $keepout_xh] &&
+        (($dy < $keepout_yl && $ly > $keepout_yh) || ($dy > $keepout_yh && $ly < $keepout_yl))} {
+      return [list $driver x]
+    }
+  }
+  return [list $driver ""]
+}
+
+set keepout_moved {}
+set keepout_fixed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [keepout_crossing $net] driver axis
+    if {$axis eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend keepout_fixed [$net getName]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$axis eq "y"} {
+      if {$y + $height / 2 - $keepout_yl < $keepout_yh - $y - $height / 2} {
+        set y [expr {$keepout_yl - $keepout_gap - $height}]
+      } else {
+        set y [expr {$keepout_yh + $keepout_gap}]
+      }
+    } else {
+      if {$x + $width / 2 - $keepout_xl < $keepout_xh - $x - $width / 2} {
+        set x [expr {$keepout_xl - $keepout_gap - $width}]
+      } else {
+        set x [expr {$keepout_xh + $keepout_gap}]
+      }
+    }
+    $inst setLocation $x $y
+    lappend keepout_moved [list [$inst getName] [$net getName] $axis]
+    incr moves
+  }
+  puts "keep-out pass $pass: $moves tree buffers moved out of the keep-out's band"
+  if {$moves == 0} {
+    break
+  }
+}
+set keepout_fixed [lsort -unique $keepout_fixed]
+detailed_placement
+set keepout_left {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [lindex [keepout_crossing $net] 1] ne ""} {
+    lappend keepout_left [$net getName]
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
@@ -541,6 +659,16 @@ puts $report [format "hold WNS at FF   %s" [sta::format_time [sta::worst_slack_c
 puts $report [format "hold TNS at FF   %s" [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 puts $report ""
 puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding, $far_buffers beside far clock pins and $near_buffers for the rest of their leaves ($builder_delays builder delay buffers removed)"
+puts $report "keep-out           [llength $keepout_moved] moves of tree buffers out of the keep-out's band, [llength $keepout_left] clock nets still across it after legalization"
+foreach row $keepout_moved {
+  puts $report [format "    moved: %s (net %s), along %s" {*}$row]
+}
+foreach name $keepout_left {
+  puts $report "    across: $name"
+}
+foreach name $keepout_fixed {
+  puts $report "    not a tree buffer, left in place: $name"
+}
 puts $report "setup repair       [expr {$cells_setup - $cells_tree}] cells added on the worst $setup_share% of failing endpoints"
 puts $report [format "    before repair: setup WNS %s, TNS %s" \
   [sta::format_time [lindex $setup_before 0] 1] [sta::format_time [lindex $setup_before 1] 1]]

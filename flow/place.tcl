@@ -59,7 +59,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spreading: $new_cells cells of this stage"
+
+# The keep-out's ring is held to 40% during the spread too, as in global
+# placement. Without it the spread filled the ring like the rest of the core,
+# and run 029's detailed router left 1,769 violations, all at the keep-out's
+# corners, where the wires that detour round it turn (1,608 of them between
+# signal nets), and the global routes overflowed there too.
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M2"} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $keepout kxl kyl kxh kyh
+set halo [ord::microns_to_dbu 8.0]
+set ring {}
+foreach box [list \
+    [list [expr {$kxl - $halo}] [expr {$kyl - $halo}] [expr {$kxh + $halo}] $kyl] \
+    [list [expr {$kxl - $halo}] $kyh [expr {$kxh + $halo}] [expr {$kyh + $halo}]] \
+    [list [expr {$kxl - $halo}] $kyl $kxl $kyh] \
+    [list $kxh $kyl [expr {$kxh + $halo}] $kyh]] {
+  lappend ring [create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density 40]
+}
 global_placement -incremental -density 0.60 -skip_io
+foreach blockage $ring {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Electrical repair after the spread
+# The spread moves the first repair's buffers and loads apart again: run
+# 029 reached the tree with 1,153 slew violations, the scan-enable trees
+# and the fanout trees among them (557 ps at a fanout tree's input), and
+# with scan enable held by case analysis no later repair touched its nets,
+# so 158 of them were still over the limit once routed. Repair runs again
+# on the spread cells, with scan enable released as above.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Timing repair
 # Only the worst endpoint is repaired in each iteration (-repair_tns 0). The

@@ -13,8 +13,12 @@ set_propagated_clock [all_clocks]
 # the routes are planned again in full, with the global step's settings.
 # Timing repair on these parasitics made no step in five minutes, so it is
 # left to the placed stages and the ECO.
+# Scan enable is released for repair, as in placement, since repair leaves
+# alone a net that case analysis holds constant.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 set_global_routing_layer_adjustment M2-M7 0.25
