@@ -5,9 +5,9 @@ Cuesta-IQ is delivered as one hard block, ``cuesta_iq``, for each core. This
 note gives what the core's integration receives, what the block assumes about
 its surroundings, and which figures are estimates. The block is not signed
 off yet. The README's table gives each target's current figure and the run
-that measured it, and ``signoff/pending`` lists every open item. Run 029 is
-the last routed design, and the views come from its final database, which
-has no post-route ECO. Figures below that name run 016 were taken on that
+that measured it, and ``signoff/pending`` lists every open item. Run 030 is
+the last routed design and the release run, and the views come from its
+final database, which has no post-route ECO. Figures below that name run 016 were taken on that
 run's clock-tree database with placement estimates for the wires, before
 the array was rebuilt from groups, and stand until they are measured again.
 
@@ -56,16 +56,16 @@ Clocks and resets
    * - clock
      - period
      - pin
-     - insertion delay to the registers (run 029, clock tree)
+     - insertion delay to the registers (run 030, clock tree)
    * - ``clk``
      - 1.176 ns
      - north edge, middle, M5
-     - mean 555.5 ps at SS (538.5 to 576.0 ps over 10,723 registers) and
-       271.1 ps at FF
+     - mean 565.1 ps at SS (549.7 to 588.0 ps over 10,723 registers) and
+       277.9 ps at FF
    * - ``ring_clk``
      - 5 ns
      - west edge, M4
-     - mean 96.2 ps at SS and 47.2 ps at FF over 37 registers
+     - mean 96.4 ps at SS and 47.3 ps at FF over 37 registers
 
 The two clocks are asynchronous to each other. Every crossing between them
 goes through a two-flop synchronizer or a four-phase handshake inside the
@@ -73,7 +73,7 @@ block, so the level above needs no relation between them.
 
 Port timing counts from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The core's clock tree must therefore reach the ``clk``
-pin about one insertion delay (555.5 ps at SS in run 029) before it reaches
+pin about one insertion delay (565.1 ps at SS in run 030) before it reaches
 the neighbours' port registers. The timing models carry this latency in
 their arcs.
 
@@ -212,7 +212,7 @@ position in microns from the die's lower-left corner, west to east on the
 north and south edges and south to north on the east and west edges. Every
 bus runs in ascending bit order in that direction.
 
-The spans below are from run 029's final database (die 235.494 x 147.150 um),
+The spans below are from run 030's final database (die 235.494 x 147.150 um),
 as ``make pin-order`` wrote them. That run's files are committed in
 ``doc/pins/``.
 
@@ -268,7 +268,7 @@ as ``make pin-order`` wrote them. That run's files are committed in
        of chain i's first and last flop, so that they mix with the pins
        above
      - 16
-     - 5.5 to 129.2
+     - 5.8 to 131.1
 
 Each issue port's pins lie under its own macro pair, with the payload under
 the channel between the two banks, where both banks' read data leave. The
@@ -354,6 +354,17 @@ hold arc of ``dispatch_uop[0]`` at 381.34 ps in the model against 202.28 ps
 in the block. With a value that is no number it stopped at the line.
 The clock-to-output tables and the clock-tree path arcs are not compared.
 
+On run 030's final database with its extracted SPEF (``make
+abstract-check`` inside the release run's ``make signoff``), each corner's
+model missed on 3 of 1,137 arcs, which ``signoff/pending`` lists under
+``timing_abstract``: the models hold setup arcs on ``load_wake_valid[0]``
+and ``[1]`` (-123.5 and -106.0 ps at SS, -72.9 and -62.6 ps at TT, -40.1
+and -33.8 ps at FF) that the block's own timing does not find, and the hold
+arc of ``ring_update`` is 4.3, 3.0 and 2.3 ps less negative in the model
+than in the block. The derates' share there was up to 48.1 ps on a setup
+arc and 37.7 ps on a hold arc at SS, 37.2 and 27.4 ps at TT, and 31.1 and
+21.8 ps at FF, the margin that the level above must keep.
+
 Estimates
 ---------
 
@@ -382,7 +393,7 @@ cells, so it holds only while the core's bumps land on the block's M9 straps
 as assumed. In a hierarchy the drops of the levels add, so the block takes
 2.0% of the 2.4% at full load, and the remaining 0.4% is left to the levels
 above it (package and any core grid between the bumps and the block's M9).
-Run 029 measured 1.48% on VDD and 1.62% on VSS at full load from the bump
+Run 030 measured 1.38% on VDD and 1.62% on VSS at full load from the bump
 feeds, within that share. Its sign-off check holds the block to the whole
 2.4%, so the share is kept by that margin and has to be checked again on
 every routed run.
@@ -391,7 +402,7 @@ Test
 ----
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, within one
-flop of each other in length (run 029: 1,343 or 1,344 flops). Chain 0 starts
+flop of each other in length (run 030: 1,343 or 1,344 flops). Chain 0 starts
 with the 34 flops on ``ring_clk`` and passes to ``clk`` through a lockup
 latch. The kit's scan flop has only an inverted output, so a bit shifted
 through a chain comes out inverted once for each flop; the chain list that
@@ -414,9 +425,9 @@ without a fault, with March C-'s 2,560 reads and 2,560 writes over the
 eight macros, and fails on any fault that BIST reports, naming the macro and
 address.
 
-On run 029's final netlist, without fill, taps and decap, the run was done
+On run 030's final netlist, without fill, taps and decap, the run was done
 and clean when its status was read 753 ``clk`` cycles after the start (run
 016's netlist gave the same). With bit 13 of address 37 stuck at 1 in
-``u_payload_p1_b0`` it reported macro 2 at address 37 (run 029), and with
+``u_payload_p1_b0`` it reported macro 2 at address 37 (runs 029 and 030), and with
 bit 63 of address 0 stuck at 0 in ``u_payload_p3_b1`` macro 7 at address 0
 (run 016), and failed both times as it should.

@@ -88,11 +88,12 @@ foreach blockage $ring {
 
 # Electrical repair after the spread
 # The spread moves the first repair's buffers and loads apart again: run
-# 029 reached the tree with 1,153 slew violations, the scan-enable trees
-# and the fanout trees among them (557 ps at a fanout tree's input), and
-# with scan enable held by case analysis no later repair touched its nets,
-# so 158 of them were still over the limit once routed. Repair runs again
-# on the spread cells, with scan enable released as above.
+# 029's placement ended with 1,144 slew and capacitance violations, the
+# scan-enable trees and the fanout trees among them (557 ps at a fanout
+# tree's input), and with scan enable held by case analysis no later
+# repair touched its nets, so 158 of them were still over the limit once
+# routed. Repair runs again on the spread cells, with scan enable released
+# as above.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

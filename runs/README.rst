@@ -311,6 +311,16 @@ them.
      - 1,769 (router); 42 LVS shorts
      - 113,261 placed
      - 13,097.5 synthesized
+   * - 030
+     - ab4c965 (flow of c072b4e), the release run, v1.0
+     - ``make signoff`` on a clean checkout: detailed routing (ten optimization passes), final database, GDS, views, the whole sign-off and the own checks; then ``signoff run --release``
+     - -29.0 (placement), -104.0 (tree), -316.8 (global route), -275.9 (repaired), -377.5 (extracted, SS), -24.0 (extracted, TT)
+     - -0.95 (placement), -35.8 (tree), -198.2 (global route), -147.9 (repaired), -282.1 (extracted, SS)
+     - -10.1 at FF (tree), -47.9 at FF (global route), -31.9 (repaired), -37.8 at FF (extracted)
+     - 241 (ten iterations), 240 after repair
+     - 143 (router); 14 LVS shorts; sampled DRC passes
+     - 113,461 placed
+     - 13,097.5 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -321,5 +331,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``.
 Pictures are in ``images/``.

@@ -8,74 +8,81 @@ an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
 850 MHz (1.176 ns), with 40 entries in four physical groups, about 113,000
 placed standard cells and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_029.png)
+![placed layout](runs/images/place_030.png)
 
-**Status: not signed off.** The head of the repository is run 029 (RTL of
-17a8699, flow of c1224d8 with the floorplan of 87c72b7), recorded in
-`runs/029_spread.rst`. The array is built from four groups of ten
-entries, each a column of the die. Every entry owns a row of the older
-entries of its port and forms its own grant from one broadcast request
-vector, each group reads its own entries for the ports, which OR the four
-partial reads, and one producer table compares each new source with the
-queued latency-1 producers (specification, sections "The wakeup-select
-loop", "Physical groups" and "Producer table"). Allocation takes two cycles,
-so a ready micro-op leaves six cycles after it arrives, the statement of
-work's limit (specification, section "Pipeline"), and each group loads its
-own copy of the prepare registers' valid bits, port and source tags and of
-the mask cancel.
+**Status: not signed off. Release 1.0 (tag `v1.0` on ab4c965) is the best
+routed database, run 030, and it is not signed off.** Run 030 (RTL of
+17a8699, flow of c072b4e) is recorded in `runs/030_release.rst`, with
+sign-off excerpts in `runs/030_signoff.txt`. It was built by `make signoff`
+as one command on a clean checkout of ab4c965, from synthesis through the
+whole sign-off and the own checks, in 295 minutes, and `signoff run
+--release` judged the same build. The `make signoff` run ended SIGNOFF FAIL:
+drc and clocks now pass, but their pending rows had become stale, which
+fails them (the rows are gone since); routing, lvs, slack, electrical,
+goals and record are open. The release run ended SIGNOFF FAIL (exit 1, 71 minutes), since the
+release bars fail every open item: routing, drc, lvs, slack, clocks,
+electrical, goals and record, with the same 20 checks passing.
 
-Run 029 spreads the cells that placement adds after global placement (port
-buffers, fanout trees and repair, about a quarter of the cell area) over
-the core instead of packing them beside their drivers. The densest 10 um
-square went from 75.7% to 61.7%, placed setup at SS from -53.2 ps to
--36.3 ps, and the global routes' overflow after repair from 710 to 460.
-The detailed router's ten passes left 1,769 violations (run 028b: 41,091
-after one pass), and signoff's LVS finds 42 shorts (run 028b: 1,914). What
-is left lies at the corners of the keep-out. Static IR drop now passes
-(1.48% on VDD), since the floorplan no longer clips a rail at the
-keep-out's edge and the sign-off reads the feed points of the current die.
-Setup misses by 438.5 ps at SS with extracted wires, and hold by 125.8 ps
-at FF, because the clock tree's trunks that cross the keep-out are routed
-round it. The post-route ECO's detailed route ran out of memory at 14 and
-at 8 threads, so the final database is the routed one without the ECO. The
-views (`make views`: GDS, netlist, SPEF, abstract, timing models at SS, TT
-and FF, each mode's constraints written out by STA, and the pin order) and
-the sign-off checks, excerpted in `runs/029_signoff.txt`, come from it. The
-die is 34,653 um2 at the specification's 46% starting utilization, over the
-33,000 um2 limit (listed in `signoff/pending`).
+The array is built from four groups of ten entries, each a column of the
+die. Every entry owns a row of the older entries of its port and forms its
+own grant from one broadcast request vector, each group reads its own
+entries for the ports, which OR the four partial reads, and one producer
+table compares each new source with the queued latency-1 producers
+(specification, sections "The wakeup-select loop", "Physical groups" and
+"Producer table"). Allocation takes two cycles, so a ready micro-op leaves
+six cycles after it arrives, the statement of work's limit (specification,
+section "Pipeline"), and each group loads its own copy of the prepare
+registers' valid bits, port and source tags and of the mask cancel.
+
+Run 030 keeps the clock tree off the keep-out: every tree buffer whose net
+crossed it within its band moves to its nearer edge before the tree is
+balanced, so the balance counts wires that the router can follow. Hold on
+the extracted routes went from -125.8 ps to -37.8 ps at FF and the clock
+slew check passes. Placement's spread now holds the keep-out's ring at 40%
+and repairs the spread cells with scan enable released: the global routes'
+overflow halved (460 to 240 after repair), the detailed router left 143
+violations against 1,769, signoff's LVS finds 14 shorts against 42, the
+sampled DRC passes, and 324 scan-enable pins remain over the slew limit
+against 1,852. Setup misses by 377.5 ps at SS and 24.0 ps at TT. What the
+router left still lies at the keep-out's corners. The post-route ECO's
+detailed route still does not fit in memory, so the final database is the
+routed one. The die is 34,653 um2 at the specification's 46% starting
+utilization, over the 33,000 um2 limit (listed in `signoff/pending`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -438.5 ps with extracted wires on the routed database without the ECO (2,427 endpoints, TNS -311 ns), -90.8 ps at TT; -36.3 ps placed, -119.9 ps after the clock tree, -319.6 ps on the global routes and -275.1 ps after repair on them (run 029); run 028b: -53.2, -126.2, -240.2, -359.4 and -452.3 ps | 029 (17a8699, c1224d8), signoff slack |
-| hold at FF | WNS >= 0 | -125.8 ps at FF (614 endpoints), -122.1 ps at SS and -118.6 ps at TT with extracted wires, from the dispatch register to the write cycle's registers, whose clock trunks cross the keep-out and are routed round it; -20.4 ps after the clock tree with 1,400 hold cells, 6 of them on paths under 50 ps of setup slack and 27 pins left short (run 029) | 029 (17a8699, c1224d8), signoff slack |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -377.5 ps with extracted wires on the routed database without the ECO (2,553 endpoints, TNS -282.1 ns), -24.0 ps at TT; -29.0 ps placed, -104.0 ps after the clock tree, -316.8 ps on the global routes and -275.9 ps after repair on them (run 030); run 029: -36.3, -119.9, -319.6, -275.1 and -438.5 ps | 030 (17a8699, c072b4e), signoff slack |
+| hold at FF | WNS >= 0 | -37.8 ps at FF (135 endpoints), -33.8 ps at TT and -22.8 ps at SS with extracted wires, worst on a scan hop between two entries; -10.1 ps after the clock tree with 1,437 hold cells, 7 of them on paths under 50 ps of setup slack and 22 pins left short, nearly all the history's held tags (run 030); run 029: -125.8 ps at FF, from clock trunks routed round the keep-out | 030 (17a8699, c072b4e), signoff slack |
 | full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of 17a8699 (signoff bench) |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 029's synthesized netlist | bench `chains` on the RTL of 17a8699, signoff gatesim (run 029) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 030's synthesized netlist | bench `chains` on the RTL of 17a8699, signoff gatesim (run 030) |
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of 17a8699 (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 6.9% in the final database (8,185 of 119,321), 7.2% placed | 029 (17a8699, c1224d8), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.33% (10,571 of 10,751, 232 gates) in the final netlist | 029 (17a8699, c1224d8), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -17.0 to +18.0 ps of the mean at SS and -8.0 to +23.2 ps at FF after the clock tree, 889 port registers, none outside 58.8 ps | 029 (17a8699, c1224d8), `flow/cts.tcl` report |
-| clock skew across the loop's registers | 20 ps (timing budget) | 25.5 ps at SS and 17.8 ps at FF over 2,084 registers in the final database; 25.4 ps at SS and 17.1 ps at FF after the clock tree (run 029; run 028b: 24.9 ps) | 029 (17a8699, c1224d8), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 235.49 x 147.15 um, 34,653 um2, a listed miss: the netlist needs it at 46% | 028, 028b and 029 (17a8699) |
-| utilization at the floorplan | 46% | 46.01% | 029 (17a8699), `scripts/check_floorplan.tcl` |
-| die aspect | 1.6:1 | 1.600:1 | 029 (17a8699), `scripts/check_floorplan.tcl` |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.20, 69.96) with routing blocked on M1 to M6 and no cell inside, in run 029's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped | 029 (17a8699, c1224d8), `scripts/check_floorplan.tcl` |
-| instances | about 50,000 planned, 100,000 ceiling | 103,394 synthesized, 113,261 placed and 119,321 in the final database (run 029), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 029 (17a8699), signoff size, `scripts/cell_mix.tcl` |
-| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 029 (17a8699, c1224d8), `make scan-shift` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 12.0%, `quarter_mix` 49.0% (the fixed-rate `quarter` 50.6%) at SS, and 5.5%, 45.3% (47.0%) at TT, on the final netlist with its extracted SPEF; full load 25.1 mW at SS; quarter_mix is a listed miss | 029 (17a8699, c1224d8), `make power-ratios` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 029 (17a8699, c1224d8), `make four-state` |
-| static IR drop | 2.4% at full load | 1.48% on VDD and 1.62% on VSS (signoff ir passes), with the feed points of the current die's bumps (cfe765a); run 028b read 2.78% with a rail clipped at the keep-out and the feed points of an older die | 029 (17a8699, c1224d8), signoff ir |
-| routing, DRC, LVS | clean | 1,769 router violations after ten optimization passes (global routes: 460 overflow after repair), signoff routing 3 of 38 items, DRC 8 of 11 sampled rule groups with 26 markers, LVS 42 shorts, all at the keep-out's corners | 029 (17a8699, c1224d8) |
+| SLVT share of instances | 25% at most | 6.6% in the final database (7,836 of 119,468), 6.9% placed | 030 (17a8699, c072b4e), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.33% (10,571 of 10,751, 232 gates) in the final netlist | 030 (17a8699, c072b4e), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -15.5 to +22.7 ps of the mean at SS and -9.3 to +25.0 ps at FF after the clock tree, 889 port registers, none outside 58.8 ps; signoff clocks passes on the routed database | 030 (17a8699, c072b4e), `flow/cts.tcl` report, signoff clocks |
+| clock skew across the loop's registers | 20 ps (timing budget) | 22.7 ps at SS and 19.1 ps at FF over 2,084 registers in the final database; 23.5 ps at SS and 18.2 ps at FF after the clock tree (run 030; run 029: 25.5 ps) | 030 (17a8699, c072b4e), `scripts/clock_skew.tcl` |
+| die area | 33,000 um2 at most | 235.49 x 147.15 um, 34,653 um2, a listed miss: the netlist needs it at 46% | 028 to 030 (17a8699) |
+| utilization at the floorplan | 46% | 46.01% | 030 (17a8699), `scripts/check_floorplan.tcl` |
+| die aspect | 1.6:1 | 1.600:1 | 030 (17a8699), `scripts/check_floorplan.tcl` |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.20, 69.96) with routing blocked on M1 to M6 and no cell inside, in run 030's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped | 030 (17a8699, c072b4e), `scripts/check_floorplan.tcl` |
+| instances | about 50,000 planned, 100,000 ceiling | 103,394 synthesized, 113,461 placed and 119,468 in the final database (run 030), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 030 (17a8699), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 030 (17a8699, c072b4e), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 12.0%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.8%, 45.9% (47.6%) at TT, on the final netlist with its extracted SPEF; full load 25.3 mW at SS; quarter_mix is a listed miss | 030 (17a8699, c072b4e), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 030 (17a8699, c072b4e), `make four-state` |
+| static IR drop | 2.4% at full load | 1.38% on VDD and 1.62% on VSS (signoff ir passes), with the feed points of the current die's bumps | 030 (17a8699, c072b4e), signoff ir |
+| routing, DRC, LVS | clean | 143 router violations after ten optimization passes (global routes: 240 overflow after repair), signoff routing 3 of 25 items, the sampled DRC passes (72 of 360 windows), LVS 14 shorts, all at the keep-out's corners; run 029: 1,769, 26 DRC markers and 42 shorts | 030 (17a8699, c072b4e) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
 design, bench, coverage (731 of 731 lines and 256 of 256 branches) and
 mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
-20 on control), all on the RTL of 17a8699. On run 029's final database,
-GDS and synthesized netlist, signoff's size, structure, placement, equiv,
-grid, rtl, gatesim, power, macros, crossings, parasitics, corners and ir
-checks passed, and the project's scan shift, four-state, memory BIST,
-clock-gating, SLVT and floorplan checks passed on the final netlist and
+20 on control), all on the RTL of 17a8699. In the release run (run 030), signoff's size,
+structure, placement, equiv, grid, rtl, gatesim, power, macros,
+crossings, parasitics, corners, ir, sdc, constrained, exceptions and
+clocks checks passed on the final database, GDS and synthesized netlist,
+the sampled DRC found no violation, and the project's scan shift,
+four-state, memory BIST, clock-gating, SLVT and floorplan checks passed on
+the final netlist and
 database. The survivors of the mutant
 check change power or nothing: 14 (a stuck bit 1 of the credit count in a
 compare against 7, which reads only bits 3 to 5) is equivalent; 18 and 92
@@ -90,21 +97,23 @@ signoff's design check keeps the bench from looking inside the design, so
 these stand as listed survivors. What is open is listed in
 `signoff/pending`, each row with its figure and cause.
 
-Next steps, from run 029. The clock tree comes first: its trunks that cross
-the keep-out are routed round it, so the write cycle's registers are
-clocked up to 218 ps late at FF and hold misses by 125.8 ps. The tree's
-branch points must stay on one side of the keep-out, since below M8 only
-the vertical M7 may cross it, or the tree must be balanced on routed clock
-wires. The scan-enable nets need a tree by location (1,852 of
-the 4,537 slew violations at SS are on 158 such nets of about 80 loads). The
-routing violations and the LVS shorts that remain lie at the keep-out's
-corners, and the ECO's detailed route must fit in memory, since its repair
-(497 slew buffers, 216 hold buffers) is ready but never reached a
-database. For setup, the failing classes on run 028's global routes start
-at the history's and the ports' cancel registers (the write cycle's match
+Next steps, from run 030. The routing violations and LVS shorts that remain
+lie at the keep-out's south corners, where the nets that detour round it
+turn; the global routes' overflow (240) gathers there and under the macro
+band's logic. The ECO's detailed route must fit in memory, so that repair
+on the extracted routes (slew, capacitance, hold) reaches a database. The
+clock tree balances at SS with padding cells, so a leaf whose delay is
+mostly wire (the history's clock, 60 ps of wire on one leaf) lands late at
+FF, where cell delay halves and wire delay does not: the far-pin buffers
+should find such leaves by wire delay, not by slew alone. For setup
+(-377.5 ps at SS), the failing classes on run 028's global routes start at
+the history's and the ports' cancel registers (the write cycle's match
 against the two newest history cycles, about 590 endpoints), at the loop's
 tail into the port schedules and the history (about 400), and at the free
-list's awake flops and one-hot picks (about 390).
+list's awake flops and one-hot picks (about 390); run 030's worst path runs
+from the allocation's occupancy count into the producer table's index.
+runs/signoff.csv still holds run 029's figures and needs a `--record` run
+of its own.
 
 Known weaknesses:
 
@@ -123,12 +132,17 @@ Known weaknesses:
 - The ECO's detailed route runs out of memory on this machine (run 028b
   with the timing graph beside it at 48.9 GB, run 029 alone at 48.6 GB
   with 14 threads and 47.6 GB with 8), so the stage is off by default and
-  its repairs never reached a database. The cause of the growth was not
+  its repairs never reached a database; run 030 was not tried with it. The cause of the growth was not
   found.
-- The spread after placement has no partial blockage in the keep-out's
-  ring or the macro channels, so both fill like the rest of the core
-  (picture of run 029).
-- The timing models leave out the block's derates, so they are up to 35 ps
+- The spread after placement holds the keep-out's ring at 40% (run 030),
+  but has no partial blockage in the macro channels, which fill like the
+  rest of the core.
+- The release run ran in a clean checkout outside the project's usual
+  folder, where signoff's lock check finds no locked limits to compare
+  and reports N/A. The lock check passed in the project's own checkout
+  (`signoff run --only lock`, after the release run), with the same
+  signoff/ files.
+- The timing models leave out the block's derates, so they are up to 48 ps
   optimistic at SS against the block's own timing (doc/integration.rst).
 
 **RTL freeze** of the revised design is declared at commit 9ca681c. A later
@@ -144,6 +158,19 @@ failing classes on the global routes.
 
 This is one flat level, so signoff's flat timing across a hierarchy does not
 apply.
+
+## Release 1.0
+
+`v1.0` tags ab4c965, the commit on which `make signoff` ran from a clean
+checkout (run 030, `runs/030_release.rst`). It is the best routed database
+so far and it is not signed off: signoff's verdict in that run was SIGNOFF
+FAIL, on two stale pending rows (drc, clocks) beside the open items, and
+`signoff run --release`, which fails every open item, ended SIGNOFF FAIL. The
+commits after the tag change only the records, the notes,
+`signoff/pending` (the two stale rows removed, figures renewed), the
+generated pin-order file of the west edge and one comment in
+`flow/place.tcl` (a miscounted figure); the design, the flow's commands
+and the sign-off configuration are those of the tag.
 
 ## Tools
 
@@ -164,7 +191,7 @@ the floorplan and scan check, `signoff run --early` on the placed database,
 the share of flops behind clock gates and the directed protocol cases (about
 25 s at four threads, nearly all of it the Verilator build). `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took about 13 minutes on 87c72b7 (11 minutes on b47405e).
+took 16 minutes on 58cd265 (about 13 minutes on 87c72b7).
 
 ## Building
 
