@@ -318,7 +318,7 @@ them.
      - -0.95 (placement), -35.8 (tree), -198.2 (global route), -147.9 (repaired), -282.1 (extracted, SS)
      - -10.1 at FF (tree), -47.9 at FF (global route), -31.9 (repaired), -37.8 at FF (extracted)
      - 241 (ten iterations), 240 after repair
-     - 143 (router); 14 LVS shorts; sampled DRC passes
+     - 143 (router); 14 LVS shorts; no judged violation in the sampled DRC
      - 113,461 placed
      - 13,097.5 synthesized
 

@@ -17,11 +17,12 @@ sign-off excerpts in `runs/030_signoff.txt`. It was built by `make signoff`
 as one command on a clean checkout of ab4c965, from synthesis through the
 whole sign-off and the own checks, in 295 minutes, and `signoff run
 --release` judged the same build. The `make signoff` run ended SIGNOFF FAIL:
-drc and clocks now pass, but their pending rows had become stale, which
-fails them (the rows are gone since); routing, lvs, slack, electrical,
-goals and record are open. The release run ended SIGNOFF FAIL (exit 1, 71 minutes), since the
-release bars fail every open item: routing, drc, lvs, slack, clocks,
-electrical, goals and record, with the same 20 checks passing.
+every item of drc and clocks passed, but their pending rows had become
+stale, which fails both checks (the rows are gone since); routing, lvs,
+slack, electrical, goals and record are open. The release run ended
+SIGNOFF FAIL (exit 1, 71 minutes), since the release bars fail every open
+item: routing, drc, lvs, slack, clocks, electrical, goals and record, with
+the same 20 checks passing.
 
 The array is built from four groups of ten entries, each a column of the
 die. Every entry owns a row of the older entries of its port and forms its
@@ -42,7 +43,7 @@ slew check passes. Placement's spread now holds the keep-out's ring at 40%
 and repairs the spread cells with scan enable released: the global routes'
 overflow halved (460 to 240 after repair), the detailed router left 143
 violations against 1,769, signoff's LVS finds 14 shorts against 42, the
-sampled DRC passes, and 324 scan-enable pins remain over the slew limit
+sampled DRC finds no judged violation, and 324 scan-enable pins remain over the slew limit
 against 1,852. Setup misses by 377.5 ps at SS and 24.0 ps at TT. What the
 router left still lies at the keep-out's corners. The post-route ECO's
 detailed route still does not fit in memory, so the final database is the
@@ -58,7 +59,7 @@ utilization, over the 33,000 um2 limit (listed in `signoff/pending`).
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of 17a8699 (model comparison and the exact-cycle checks) |
 | SLVT share of instances | 25% at most | 6.6% in the final database (7,836 of 119,468), 6.9% placed | 030 (17a8699, c072b4e), `scripts/cell_mix.tcl` |
 | flops behind clock gates | 92% at least | 98.33% (10,571 of 10,751, 232 gates) in the final netlist | 030 (17a8699, c072b4e), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -15.5 to +22.7 ps of the mean at SS and -9.3 to +25.0 ps at FF after the clock tree, 889 port registers, none outside 58.8 ps; signoff clocks passes on the routed database | 030 (17a8699, c072b4e), `flow/cts.tcl` report, signoff clocks |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -15.5 to +22.7 ps of the mean at SS and -9.3 to +25.0 ps at FF after the clock tree, 889 port registers, none outside 58.8 ps; every item of signoff clocks passes on the routed database (the check failed on its stale pending row) | 030 (17a8699, c072b4e), `flow/cts.tcl` report, signoff clocks |
 | clock skew across the loop's registers | 20 ps (timing budget) | 22.7 ps at SS and 19.1 ps at FF over 2,084 registers in the final database; 23.5 ps at SS and 18.2 ps at FF after the clock tree (run 030; run 029: 25.5 ps) | 030 (17a8699, c072b4e), `scripts/clock_skew.tcl` |
 | die area | 33,000 um2 at most | 235.49 x 147.15 um, 34,653 um2, a listed miss: the netlist needs it at 46% | 028 to 030 (17a8699) |
 | utilization at the floorplan | 46% | 46.01% | 030 (17a8699), `scripts/check_floorplan.tcl` |
@@ -69,18 +70,19 @@ utilization, over the 33,000 um2 limit (listed in `signoff/pending`).
 | idle and quarter-rate power | 15% and 45% of full load | idle 12.0%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.8%, 45.9% (47.6%) at TT, on the final netlist with its extracted SPEF; full load 25.3 mW at SS; quarter_mix is a listed miss | 030 (17a8699, c072b4e), `make power-ratios` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 030 (17a8699, c072b4e), `make four-state` |
 | static IR drop | 2.4% at full load | 1.38% on VDD and 1.62% on VSS (signoff ir passes), with the feed points of the current die's bumps | 030 (17a8699, c072b4e), signoff ir |
-| routing, DRC, LVS | clean | 143 router violations after ten optimization passes (global routes: 240 overflow after repair), signoff routing 3 of 25 items, the sampled DRC passes (72 of 360 windows), LVS 14 shorts, all at the keep-out's corners; run 029: 1,769, 26 DRC markers and 42 shorts | 030 (17a8699, c072b4e) |
+| routing, DRC, LVS | clean | 143 router violations after ten optimization passes (global routes: 240 overflow after repair), signoff routing 3 of 25 items, no judged violation in the sampled DRC (72 of 360 windows), LVS 14 shorts, all at the keep-out's corners; run 029: 1,769, 26 DRC markers and 42 shorts | 030 (17a8699, c072b4e) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
 design, bench, coverage (731 of 731 lines and 256 of 256 branches) and
 mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
-20 on control), all on the RTL of 17a8699. In the release run (run 030), signoff's size,
-structure, placement, equiv, grid, rtl, gatesim, power, macros,
-crossings, parasitics, corners, ir, sdc, constrained, exceptions and
-clocks checks passed on the final database, GDS and synthesized netlist,
-the sampled DRC found no violation, and the project's scan shift,
+20 on control), all on the RTL of 17a8699. In the release run (run 030),
+signoff's size, structure, placement, equiv, grid, rtl, gatesim, power,
+macros, crossings, parasitics, corners, ir, sdc, constrained and exceptions
+checks passed on the final database, GDS and synthesized netlist, every
+item of clocks passed and the sampled DRC found no judged violation (both
+checks failed on their stale pending rows), and the project's scan shift,
 four-state, memory BIST, clock-gating, SLVT and floorplan checks passed on
 the final netlist and
 database. The survivors of the mutant
