@@ -175,7 +175,7 @@ said it would.
        at FF; capacitance on 4 at SS
    * - clocks
      - clock slew 94.3 ps at TT (limit 60)
-     - pass
+     - every item passes (the check failed on its stale pending row)
    * - routing
      - 3 of 38 items
      - 3 of 25 items (143 violations)
