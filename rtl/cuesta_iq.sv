@@ -75,11 +75,13 @@ module cuesta_iq
   logic transfer_request;
   logic transfer_spec_disable;
   logic transfer_fma_bind;
+  logic transfer_answer;
   logic transfer_acknowledge;
-  logic transfer_ask;
+  logic transfer_token;
 
   // BIST
-  logic       bist_start;
+  logic       bist_start_toggle;
+  logic       bist_start_seen;
   logic       bist_start_pending;
   logic       bist_active;
   logic       bist_op_write;
@@ -195,9 +197,11 @@ module cuesta_iq
     .reset_out  (ring_reset)
   );
 
+  // The ring reset reaches clk only once the ring's own reset has released,
+  // so the ring has cleared its BIST start before the controller runs.
   cuesta_iq_reset_sync u_reset_sync_bist (
     .clk        (clk),
-    .reset_n_in (ring_rst_n),
+    .reset_n_in (!ring_reset),
     .test_mode  (test_mode),
     .reset_out  (bist_reset)
   );
@@ -650,9 +654,11 @@ module cuesta_iq
     .transfer_request      (transfer_request),
     .transfer_spec_disable (transfer_spec_disable),
     .transfer_fma_bind     (transfer_fma_bind),
+    .transfer_answer       (transfer_answer),
     .transfer_acknowledge  (transfer_acknowledge),
-    .transfer_ask          (transfer_ask),
-    .bist_start            (bist_start),
+    .transfer_token        (transfer_token),
+    .bist_start_toggle     (bist_start_toggle),
+    .bist_start_seen       (bist_start_seen),
     .bist_busy             (bist_active),
     .bist_done             (bist_done),
     .bist_refused          (bist_refused),
@@ -665,11 +671,13 @@ module cuesta_iq
     .clk                   (clk),
     .gated_clk             (root_clk),
     .reset                 (core_reset),
+    .handshake_reset       (bist_reset),
     .transfer_request      (transfer_request),
     .transfer_spec_disable (transfer_spec_disable),
     .transfer_fma_bind     (transfer_fma_bind),
+    .transfer_answer       (transfer_answer),
     .transfer_acknowledge  (transfer_acknowledge),
-    .transfer_ask          (transfer_ask),
+    .transfer_token        (transfer_token),
     .spec_disable          (spec_disable),
     .fma_bind              (fma_bind),
     .transfer_active       (config_active)
@@ -681,7 +689,8 @@ module cuesta_iq
     .gated_clk     (root_clk),
     .reset         (bist_reset),
     .core_reset    (core_reset),
-    .start         (bist_start),
+    .start_toggle  (bist_start_toggle),
+    .start_seen    (bist_start_seen),
     .start_pending (bist_start_pending),
     .active        (bist_active),
     .op_write      (bist_op_write),

@@ -1,6 +1,6 @@
 // March C- controller for the eight payload macros.
-// A rise of the synchronized start begins a run if the core reset is asserted
-// and no run is active, else it only sets refused. The controller issues one
+// A change of the synchronized start toggle begins a run if the core reset is
+// asserted and no run is active, else it only sets refused. The controller issues one
 // operation per cycle to the per-pair ports, which return a failure flag per
 // macro three cycles later, and it records the first failing macro and address.
 module cuesta_iq_bist (
@@ -8,8 +8,9 @@ module cuesta_iq_bist (
   input  logic       gated_clk,
   input  logic       reset,
   input  logic       core_reset,
-  input  logic       start,
+  input  logic       start_toggle,
 
+  output logic       start_seen,
   output logic       start_pending,
   output logic       active,
 
@@ -30,7 +31,6 @@ module cuesta_iq_bist (
   localparam int CHECK_DELAY = 3;
 
   logic       start_synced;
-  logic       start_seen;
   logic       accept;
   logic [2:0] element;
   logic [5:0] address;
@@ -51,11 +51,11 @@ module cuesta_iq_bist (
   cuesta_iq_sync2 u_start_sync (
     .clk      (clk),
     .reset    (reset),
-    .data_in  (start),
+    .data_in  (start_toggle),
     .data_out (start_synced)
   );
 
-  assign start_pending = start_synced & !start_seen;
+  assign start_pending = start_synced ^ start_seen;
   assign accept = start_pending & core_reset & !active;
 
   always_ff @(posedge gated_clk) begin

@@ -2,8 +2,9 @@
 // A 16-bit shift register moves one bit per ring_shift cycle, and ring_update
 // applies the writable fields and loads the BIST status for the next shifts.
 // The applied fields reach the core by a four-phase request and acknowledge,
-// sent after every update, after the ring reset and whenever the core asks.
-// bist_start leaves as a plain level that the BIST controller synchronizes.
+// sent after every update, after the ring reset and whenever the core's fetch
+// token changes. A rise of bist_start flips a toggle that the BIST controller
+// synchronizes and returns, and the status hides the last result until then.
 module cuesta_iq_ring
   import cuesta_iq_pkg::*;
 (
@@ -17,10 +18,12 @@ module cuesta_iq_ring
   output logic       transfer_request,
   output logic       transfer_spec_disable,
   output logic       transfer_fma_bind,
+  output logic       transfer_answer,
   input  logic       transfer_acknowledge,
-  input  logic       transfer_ask,
+  input  logic       transfer_token,
 
-  output logic       bist_start,
+  output logic       bist_start_toggle,
+  input  logic       bist_start_seen,
   input  logic       bist_busy,
   input  logic       bist_done,
   input  logic       bist_refused,
@@ -32,14 +35,20 @@ module cuesta_iq_ring
   logic [RING_BITS-1:0] chain;
   logic                 spec_disable;
   logic                 fma_bind;
+  logic                 bist_start;
   logic                 apply;
+  logic                 start_rise;
+  logic                 seen_synced;
+  logic                 seen_delayed;
+  logic                 start_outstanding;
+  logic                 result_visible;
   logic                 busy_synced;
   logic                 done_synced;
   logic                 refused_synced;
   logic                 acknowledge_synced;
-  logic                 ask_synced;
-  logic                 ask_seen;
-  logic                 ask_rise;
+  logic                 token_synced;
+  logic                 token_seen;
+  logic                 fetch_asked;
   logic                 pending;
   logic                 start_transfer;
   logic [RING_BITS-1:RING_BIST_DONE] status;
@@ -73,23 +82,57 @@ module cuesta_iq_ring
     .data_out (acknowledge_synced)
   );
 
-  cuesta_iq_sync2 u_ask_sync (
+  cuesta_iq_sync2 u_token_sync (
     .clk      (ring_clk),
     .reset    (reset),
-    .data_in  (transfer_ask),
-    .data_out (ask_synced)
+    .data_in  (transfer_token),
+    .data_out (token_synced)
   );
 
+  cuesta_iq_sync2 u_seen_sync (
+    .clk      (ring_clk),
+    .reset    (reset),
+    .data_in  (bist_start_seen),
+    .data_out (seen_synced)
+  );
+
+  // BIST start
+  // A start stays outstanding until the controller's copy of the toggle has
+  // crossed back and one more flop, so that every status synchronizer
+  // already shows the edge on which the controller took it. A rise while a
+  // start is outstanding joins that start.
+  assign start_rise = apply & chain[RING_BIST_START] & !bist_start;
+  assign start_outstanding = bist_start_toggle ^ seen_delayed;
+
+  always_ff @(posedge ring_clk) begin
+    if (reset) begin
+      seen_delayed <= 1'b0;
+    end else begin
+      seen_delayed <= seen_synced;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (reset) begin
+      bist_start_toggle <= 1'b0;
+    end else if (start_rise && !start_outstanding) begin
+      bist_start_toggle <= !bist_start_toggle;
+    end
+  end
+
   // status fields
-  // The failure fields are only read once done is seen, because the
-  // controller no longer writes them after it sets done.
+  // The result fields cross without a synchronizer. They are read only while
+  // the synchronized done is set and no start is outstanding, because the
+  // controller changes them only on taking a start and during the run.
+  assign result_visible = done_synced & !start_outstanding;
+
   always_comb begin
     status = '0;
-    status[RING_BIST_DONE] = done_synced;
-    status[RING_BIST_FAIL] = done_synced & bist_fail;
-    status[RING_BIST_REFUSED] = refused_synced;
-    status[RING_BIST_MACRO_LSB +: 3] = done_synced ? bist_macro : 3'd0;
-    status[RING_BIST_ADDR_LSB +: 6] = done_synced ? bist_address : 6'd0;
+    status[RING_BIST_DONE] = result_visible;
+    status[RING_BIST_FAIL] = result_visible & bist_fail;
+    status[RING_BIST_REFUSED] = refused_synced & !start_outstanding;
+    status[RING_BIST_MACRO_LSB +: 3] = result_visible ? bist_macro : 3'd0;
+    status[RING_BIST_ADDR_LSB +: 6] = result_visible ? bist_address : 6'd0;
     status[RING_BIST_BUSY] = busy_synced;
   end
 
@@ -124,22 +167,24 @@ module cuesta_iq_ring
   // transfer to the core
   // pending is set by reset, so every ring reset ends with one transfer of the
   // reset values. An update during a transfer leaves pending set, and its
-  // fields follow once the acknowledge has returned low.
+  // fields follow once the acknowledge has returned low. The core flips its
+  // token at the end of each core reset and takes only a transfer that
+  // answers the current token, so it never takes fields held up by its reset.
   always_ff @(posedge ring_clk) begin
     if (reset) begin
-      ask_seen <= 1'b0;
+      token_seen <= 1'b0;
     end else begin
-      ask_seen <= ask_synced;
+      token_seen <= token_synced;
     end
   end
 
-  assign ask_rise = ask_synced & !ask_seen;
+  assign fetch_asked = token_synced ^ token_seen;
   assign start_transfer = pending & !transfer_request & !acknowledge_synced;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       pending <= 1'b1;
-    end else if (apply | ask_rise) begin
+    end else if (apply | fetch_asked) begin
       pending <= 1'b1;
     end else if (start_transfer) begin
       pending <= 1'b0;
@@ -161,9 +206,11 @@ module cuesta_iq_ring
     if (reset) begin
       transfer_spec_disable <= 1'b0;
       transfer_fma_bind <= 1'b0;
+      transfer_answer <= 1'b0;
     end else if (start_transfer) begin
       transfer_spec_disable <= spec_disable;
       transfer_fma_bind <= fma_bind;
+      transfer_answer <= token_synced;
     end
   end
 

@@ -62,9 +62,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and released through
-# reset synchronizers (ring_rst_n through one on each clock), so they carry
-# no input delay. Each gets a bound of one clk period instead, and no hold
-# check.
+# reset synchronizers, so they carry no input delay. Each gets a bound of one
+# clk period instead, and no hold check. The ring's synchronized reset is
+# released once more on clk for the BIST controller, which the ring_clk to
+# clk bound below covers.
 set_max_delay $clk_period -from [get_ports {rst_n ring_rst_n}] -ignore_clock_latency
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
