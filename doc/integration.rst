@@ -80,9 +80,16 @@ their arcs.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer on the clock of its domain. When ``rst_n`` is high at the rising
 edges of ``clk`` that end cycles t and t+1, cycle t+2 is the first cycle out
-of reset. ``ring_rst_n`` is released alike on ``ring_clk``, and through a
-second synchronizer on ``clk`` for the BIST controller. Either reset may be
-asserted alone, and the other domain then carries on. The queue's gated
+of reset. ``ring_rst_n`` is released alike on ``ring_clk``, and the ring's
+released reset passes through a second synchronizer on ``clk`` for the BIST
+controller and the core's end of the configuration handshake. Either reset
+may be asserted alone, and the other domain then carries on.
+
+The ring's flops take their reset only on ``ring_clk`` edges, and the core
+takes whatever the ring's transfer lines hold. ``ring_clk`` must therefore
+run whenever ``clk`` runs, and at power-up ``ring_rst_n`` must be low over at
+least two rising edges of ``ring_clk`` before ``rst_n`` is released.
+Otherwise the core can run with random ``spec_disable`` and ``fma_bind``. The queue's gated
 registers take the reset from the second rising edge of ``clk`` after it is
 asserted, once the root clock gate has opened, and the synchronizer holds it
 for two edges after release, so a pulse of any length resets them as long as
@@ -97,16 +104,17 @@ for two edges after release, so a pulse of any length resets them as long as
    * - ``rst_n``
      - From the first rising edge of ``clk`` with ``rst_n`` low, the queue
        accepts nothing: ``dispatch_``, ``load_`` and ``credit_ready`` are
-       ignored, ``credit_count`` is 0, and no ``issue_valid`` or
-       ``wake_valid`` is high. The queue is emptied, and every pending
+       ignored. From the second edge, ``credit_count`` is 0 and no
+       ``issue_valid`` or ``wake_valid`` is high. The queue is emptied, and every pending
        broadcast and history entry is dropped. Once the reset ends (and any
        BIST run with it), all 40 credits are owed to rename. The ring keeps
        its fields, and the queue fetches them after the reset, using the
-       reset values until the transfer completes.
+       reset values until the transfer completes. A field value that an
+       update during the reset replaced is never used.
    * - ``ring_rst_n``
      - The ring's fields return to their reset values and are sent to the
        core, a BIST run is aborted and every macro enable that BIST drives
-       drops. The queue's traffic is not disturbed.
+       drops, and no new run starts. The queue's traffic is not disturbed.
 
 In the first cycle out of either reset, every port of that domain accepts a
 transfer. A load wake in the first cycle out of the core reset is broadcast

@@ -249,7 +249,9 @@ credits owed at the start of cycle t and 7. Otherwise ``credit_count`` is 0
 and the credits are held. The owed count at the start of cycle t+1 is that of
 cycle t, less the credits returned in t, plus the entries freed in t. Rename must send no more micro-ops than it holds credits for; a
 micro-op sent without a credit is a protocol error, and the outcome is
-undefined.
+undefined. Rename may spend a credit in the cycle in which ``credit_count``
+returns it. It may also hold ``credit_ready`` low out of reset, and the
+credits then stay owed.
 
 Rename drives ``credit_ready`` low while it is itself in reset and high from
 its first cycle out of reset. Two synchronizers that release one reset can
@@ -320,7 +322,9 @@ A grant without a destination still takes its broadcast cycle and its
 occupancy.
 
 Each port counts the consecutive cycles in which at least one of its
-requests is masked and not granted; a cycle without one sets the count to 0. When the count reaches four, the port's guard is set at
+requests is masked and not granted; a cycle without one sets the count to 0.
+A request masked by a cancel (see below) is no request, so the guard neither
+counts nor picks it. When the count reaches four, the port's guard is set at
 the end of that cycle. While the guard is set, the port picks the oldest ready
 request whether it is masked or not, grants it only when it is not masked,
 and grants nothing else. The guard and the count clear at the end of a cycle
@@ -371,8 +375,10 @@ after the load's next wake.
 With load speculation disabled (ring field ``spec_disable``), a load wake on
 channel c in cycle t is broadcast in cycle t+3 only if no cancel came in t+2,
 and it carries no dependence. A channel broadcasts one wake a cycle, so when
-``spec_disable`` returns to 0, a wake is still held back while a held wake of
-the two cycles before waits for its slot.
+``spec_disable`` returns to 0, a wake of cycle t is still held back when the
+wake of cycle t-2 on its channel was held back, cancelled or not. Speculation
+therefore resumes on a channel only at a wake with no held wake two cycles
+before it.
 
 Wake export
 ~~~~~~~~~~~
@@ -492,23 +498,40 @@ together; the outcome of both is that of a shift alone.
    * - 8:6
      - ``bist_macro``
      - 0
-     - status: first failing macro, 2p+b for port p and bank b
+     - status: first failing macro, 2p+b for port p and bank b, and 0 while
+       ``bist_fail`` is 0
    * - 14:9
      - ``bist_addr``
      - 0
-     - status: first failing address in that macro
+     - status: first failing address in that macro, and 0 while
+       ``bist_fail`` is 0
    * - 15
      - ``bist_busy``
      - 0
      - status: BIST runs
 
-Written fields read back the values last applied. The writable fields cross
-into the core clock by a four-phase request and acknowledge that idles low at
-both ends. A transfer starts after every update, after the end of a ring reset
-(with the reset values) and after the end of a core reset (the queue asks for
-the current fields). A new field value takes effect in the core within about
-six ``ring_clk`` cycles plus four ``clk`` cycles of the update. An update
-during a transfer is sent once that transfer ends.
+Written fields read back the values last applied. ``spec_disable`` and
+``fma_bind`` cross into the core clock by a four-phase request and
+acknowledge that idles low at both ends. A transfer starts after every
+update, after the end of a ring reset (with the reset values) and after the
+end of a core reset, when the queue fetches the fields that the ring holds
+by then. A new field value takes effect in the core within about six
+``ring_clk`` cycles plus four ``clk`` cycles of the update, and the fetch
+after a core reset completes within the same bound, counted from the first
+cycle out of reset. An update during a transfer is sent once that transfer
+ends, and the bound then counts from that end. The core drops a transfer
+that a core reset held up, so it never takes a field value that an update
+during the reset replaced.
+
+``bist_start`` reaches the BIST controller through a two-flop synchronizer
+that a core reset does not clear, so a ``bist_start`` left at 1 starts
+nothing after a core reset. From the update that applies a rise of
+``bist_start`` until the controller has taken the start, about five
+``ring_clk`` cycles, the status shows ``bist_done``, ``bist_fail``,
+``bist_refused``, ``bist_macro`` and ``bist_addr`` as 0. Every read after
+that update therefore shows the new run as not finished until it ends, or
+``bist_refused`` for a start outside reset. A rise while an earlier start is
+still on its way to the controller joins that start.
 
 Memory BIST
 -----------
@@ -532,13 +555,20 @@ Both resets are asserted asynchronously and released through a two-stage
 synchronizer on the clock of their domain. When ``rst_n`` is high at the
 rising edges that end cycles t and t+1 (and was low before), cycle t+2 is the
 first cycle out of reset; ``ring_rst_n`` is released alike on ``ring_clk``.
-With ``test_mode`` high the synchronizers are bypassed and the resets follow
-their ports.
+The ring reset reaches the BIST controller and the core's end of the
+configuration handshake through a second synchronizer on ``clk``, which
+follows the ring's own synchronized reset, so they leave reset two ``clk``
+edges after the ring. With ``test_mode`` high the synchronizers are bypassed
+and the resets follow their ports. A reset pulse that no rising edge of its
+clock sees low resets its domain as a longer one does.
 
-While the core reset is asserted, from the first rising edge of ``clk``
-with ``rst_n`` low, the queue accepts nothing: ``dispatch_``,
-``load_`` and ``credit_ready`` are ignored, ``credit_count`` is 0 and no
-``issue_valid`` or ``wake_valid`` is high. A core reset alone empties the
+While the core reset is asserted the queue accepts nothing: from the first
+rising edge of ``clk`` with ``rst_n`` low, ``dispatch_``, ``load_`` and
+``credit_ready`` are ignored, and from the second, ``credit_count`` is 0 and
+no ``issue_valid`` or ``wake_valid`` is high. The gated output registers
+take the reset only once the root clock gate has opened, so after power-up
+they can show their power-up values until the second edge. The outputs are
+free in the cycle in which ``rst_n`` falls. A core reset alone empties the
 queue, drops every pending broadcast and every history entry, and returns all
 ``ENTRIES`` credits once it ends (and once any BIST run ends). Rename, on the
 same reset, must start with no credits. The ring keeps its fields, and the
@@ -551,7 +581,9 @@ A load wake that arrives while BIST runs and ``rst_n`` is released is
 therefore still exported on ``wake_``, so rename's ready table stays true.
 
 A ring reset alone sets the ring's fields to their reset values and sends
-them to the core, aborts BIST, and leaves the queue's traffic alone.
+them to the core, aborts BIST, and leaves the queue's traffic alone. Since
+the ring clears ``bist_start`` before the controller leaves reset, a ring
+reset of any length starts no run and sets no ``bist_refused``.
 
 In the first cycle out of either reset, every port of that domain accepts a
 transfer: a load wake in the first cycle out of the core reset is broadcast

@@ -16,7 +16,8 @@ on-chip variation for setup, and FF as well for hold; a 35 ps setup and 8 ps
 hold uncertainty on ``clk``; the ring clock at 200 MHz, asynchronous; at most
 25% SLVT instances; idle power at most 15% and quarter-rate power at most 45%
 of full load; at least 92% of flops behind clock gates; a static drop of at
-most 3% per rail at 1.25 times full-load power.
+most 3% per rail at 1.25 times full-load power. The full-load rate is 2.0
+issues a cycle, judged on the testbench run ``workload`` (see Power).
 
 Micro-ops and entries
 ---------------------
@@ -528,8 +529,12 @@ producer table's copies, which the entry's valid bit qualifies and
 allocation writes whole. Scan shift loads all of these with the chain's
 data, so a core reset must follow a scan test before dispatch resumes. Only the two flops of each reset
 synchronizer are asynchronous, and ``test_mode`` bypasses them. There are
-three synchronizers: ``rst_n`` and ``ring_rst_n`` on ``clk`` (the second resets
-the BIST controller) and ``ring_rst_n`` on ``ring_clk``. The gated flops take
+three synchronizers: ``rst_n`` on ``clk``, ``ring_rst_n`` on ``ring_clk``, and
+the ring's synchronized reset once more on ``clk``, which resets the BIST
+controller and the core's end of the configuration handshake. The clk side
+leaves reset after the ring side, because the ring clears ``bist_start`` only
+on a ``ring_clk`` edge, and a controller released first would take the old
+value as a new start. The gated flops take
 a reset from the second clock edge after it is asserted, once the root gate's
 register has opened the gate. Every synchronizer holds its reset for at least
 two edges after release, so even a reset pulse shorter than a cycle reaches
@@ -538,9 +543,21 @@ them.
 The configuration ring is a 16-bit shift register on ``ring_clk``. Its
 writable fields cross into ``clk`` by a four-phase request and acknowledge
 that idles low at both ends, and every reset ends with one transfer, so the
-two sides agree after a reset of either domain alone. BIST start and status
-cross through two-flop synchronizers; the failing macro and address are held
-stable while ``bist_done`` crosses.
+two sides agree after a reset of either domain alone. The core's end of the
+handshake takes the ring's reset and keeps running through a core reset.
+The core flips a fetch token in the first cycle out of each core reset, and
+each transfer carries the token value that the ring had seen when it started
+the transfer. The core captures only a transfer that answers its current
+token, so one that the core reset held up is acknowledged and dropped, and
+the next one carries the fields that the ring held after the reset.
+
+A rise of ``bist_start`` flips a start toggle, which the BIST controller
+synchronizes and returns through a second synchronizer. BIST status crosses
+through two-flop synchronizers, while the failing macro and address cross
+without one. The controller clears those fields when it takes a start, so
+the ring reports no result from its own rise of ``bist_start`` until the
+returned toggle has arrived and passed one more flop, by which time every
+status synchronizer shows the edge on which the start was taken.
 
 The BIST controller runs March C- on all eight macros at once from
 ``clk``, through a registered interface just north of each macro pair. It is
@@ -763,6 +780,23 @@ tags do not toggle on every short idle spell. At a quarter of the full rate
 the free list fills the outer groups first, and the two middle groups
 sleep for nearly the whole run (2,512 of 2,547 cycles in ``quarter`` on the
 RTL). The isolation is one AND gate on the tag path to the comparators.
+
+In the full-load run ``workload``, rename offers a micro-op in each dispatch
+slot in every cycle in which it holds a credit. Half the micro-ops are FMA,
+20% permute and 30% integer. An FMA takes 4 cycles in 60% of cases and
+otherwise 2 or 3, a permute 1 to 3, and an integer micro-op 1 (70%) or 2, and
+2% of all micro-ops take any latency from 1 to 4. One micro-op in 100 is
+unpipelined, with an occupancy of 1 to 12 cycles. A micro-op has a
+destination in 85% of cases and its three segment sources in 90%, 65% and
+40%, a predicate in 35% and a vector-length source in 25%. A source reads
+one of the 12 most recent destinations of its kind with a chance of 35% (the
+dependence setting) and any live tag otherwise. The load unit starts a load
+in 40% of cycles, whose wake comes 1 to 10 cycles later and misses in 5% of
+cases. The refill then wakes 4 to 16 cycles after the missed wake and misses
+again in 8% of cases. Rename's ready table takes a wake two cycles after it
+leaves ``wake_``. The run warms up for 300 cycles and measures the rate over
+the next 3,000, extended until the queue holds no more micro-ops than at the
+start of the window.
 
 The quarter-rate workload is the testbench run ``quarter_mix``. Rename offers
 a micro-op in each dispatch slot in 25% of cycles, with the dependence (35%)
