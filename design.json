@@ -67,9 +67,9 @@
       "+test=cancel",
       "+test=unpipelined",
       "+test=history",
-      "+test=reset_core",
-      "+test=bist",
-      "+test=ring,reset_ring",
+      "+test=reset_core,reset_fetch",
+      "+test=bist,bist_repeat",
+      "+test=ring,reset_ring,ring_reset_short",
       "+test=random +seed=1",
       "+test=age_pair",
       "+test=age_reuse,entry_sweep"

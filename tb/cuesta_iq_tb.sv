@@ -342,6 +342,7 @@ module cuesta_iq_tb;
   bit [RING_BITS-1:0] status_value = '0;
   bit [RING_BITS-1:0] status_known = '1;
   bit bist_start_rise = 1'b0;
+  longint bist_rise_cycle = 0;
 
   // macro access counters
   bit counters_checked = 1'b0;
@@ -364,6 +365,17 @@ module cuesta_iq_tb;
   int ring_capture_count = 0;
   bit ring_junk_in_reset = 1'b1;
   bit ring_reading = 1'b0;
+
+  // ring reset pulse shorter than a ring_clk phase, placed after the falling edge that takes it
+  bit pulse_armed = 1'b0;
+  bit pulse_next = 1'b0;
+  real pulse_offset_ns = 0.0;
+  longint pulse_cycle = 0;
+
+  // load wakes and FMA micro-ops from the first cycle out of a core reset
+  int exit_wakes = 0;
+  int exit_fma_port = PORT_FMA0;
+  bit exit_fma_blocker = 1'b0;
 
   // Tags
 
@@ -663,6 +675,25 @@ module cuesta_iq_tb;
     check.second = second;
     check.distance = distance;
     order_checks.push_back(check);
+  endfunction
+
+  // Load wakes on channel 0 every third cycle from the first cycle out of reset, never cancelled, and a lone FMA
+  // micro-op from slot 1 every fourth cycle from the third. The blocker is an FMA micro-op from slot 0 that waits
+  // on FMA0 for the last wake, so that the lone ones go to FMA1 under either binding mode.
+  function automatic void queue_exit_traffic();
+    int load_tag;
+    load_tag = -1;
+    for (int n = 0; n < exit_wakes; n++) begin
+      load_tag = new_tag(0);
+      queue_load(load_tag, cycle + 3 * n, 0, 0, 0, -1);
+    end
+    for (int n = 0; 4 * n + 14 < 3 * exit_wakes; n++) begin
+      int id;
+      id = queue_uop(make_uop(CLASS_FMA, 4, 0, -1, -1, -1), cycle + 2 + 4 * n, 1, 1);
+      expect_issue(id, cycle + 2 + 4 * n + ISSUE_LATENCY, exit_fma_port);
+    end
+    if (exit_fma_blocker) void'(queue_uop(make_uop(CLASS_FMA, 4, 0, -1, load_tag, -1), cycle + 2, 0, 1));
+    exit_wakes = 0;
   endfunction
 
   // Output comparison
@@ -1316,6 +1347,7 @@ module cuesta_iq_tb;
             expect_issue(ids[1], start + ISSUE_LATENCY, PORT_PERMUTE);
           end
         end
+        if (exit_wakes > 0) queue_exit_traffic();
         if (ring_fields[1:0] != 2'b00) begin
           config_pending = 1;
           config_pending_value = ring_fields[1:0];
@@ -1393,17 +1425,27 @@ module cuesta_iq_tb;
     bit update_now;
     bit data_now;
     bit [2:0] fields_before;
+    bit pulse_now;
     ring_command_t command;
 
     if (ring_cycle >= 3 && ring_model.out_known && ring_out !== ring_model.out)
       fail($sformatf("ring_out is %b in ring cycle %0d, the ring model expects %b", ring_out, ring_cycle, ring_model.out));
+
+    // A pulse before the coming rising edge resets the ring at that edge, one after it at the next
+    pulse_now = pulse_next;
+    pulse_next = 0;
+    if (pulse_armed) begin
+      pulse_armed = 0;
+      if (pulse_offset_ns < ring_period_ns / 2.0) pulse_now = 1;
+      else pulse_next = 1;
+    end
 
     rst_now = !ring_rst_request;
     shift_now = 0;
     update_now = 0;
     data_now = 0;
     ring_busy = 0;
-    in_reset_now = test_mode ? !rst_now : !rst_now || !ring_rst_driven_last || !ring_model.sync_second;
+    in_reset_now = test_mode ? !rst_now : !rst_now || !ring_rst_driven_last || pulse_now || !ring_model.sync_second;
     if (in_reset_now) begin
       if (ring_junk_in_reset) begin
         shift_now = random32() % 2 == 0;
@@ -1429,7 +1471,8 @@ module cuesta_iq_tb;
     ring_in = data_now;
 
     fields_before = ring_model.fields;
-    ring_model.step(rst_now, !rst_now || !ring_rst_driven_last, test_mode, data_now, shift_now, update_now, status_value, status_known);
+    ring_model.step(rst_now, !rst_now || !ring_rst_driven_last || pulse_now, test_mode, data_now, shift_now, update_now,
+                    status_value, status_known);
     ring_rst_driven_last = rst_now;
     if (ring_model.fields != fields_before) begin
       if (ring_model.fields[1:0] != fields_before[1:0]) begin
@@ -1438,7 +1481,10 @@ module cuesta_iq_tb;
         config_pending_value = ring_model.fields[1:0];
         config_settle_cycle = cycle + CONFIG_SETTLE;
       end
-      if (ring_model.fields[2] && !fields_before[2]) bist_start_rise = 1;
+      if (ring_model.fields[2] && !fields_before[2]) begin
+        bist_start_rise = 1;
+        bist_rise_cycle = cycle;
+      end
     end
     ring_fields = ring_model.fields;
     ring_cycle++;
@@ -1486,6 +1532,24 @@ module cuesta_iq_tb;
     command.capture = 0;
     ring_commands.push_back(command);
     wait_ring_idle();
+  endtask
+
+  function automatic void ring_push(bit shift, bit update, bit data, bit capture);
+    ring_command_t command;
+    command.shift = shift;
+    command.update = update;
+    command.data = data;
+    command.capture = capture;
+    ring_commands.push_back(command);
+  endfunction
+
+  function automatic void ring_push_word(bit [RING_BITS-1:0] word, bit capture);
+    for (int k = 0; k < RING_BITS; k++) ring_push(1, 0, word[k], capture);
+  endfunction
+
+  // returns once the last queued command has been driven
+  task automatic ring_wait_sent();
+    while (ring_commands.size() != 0) @(ring_tick_event);
   endtask
 
   // Writes the three writable fields, holding back sensitive traffic while the core may see either value
@@ -2725,6 +2789,60 @@ module cuesta_iq_tb;
     check_all_credits_home();
   endtask
 
+  // Field updates around a core reset: one during the reset, two during the reset, or one whose transfer is
+  // still running when the reset comes and a second during the reset. Out of reset the core must run on its
+  // reset values and then on the ring's last fields, never on fields that an update replaced.
+  task automatic reset_fetch_round(int order, bit [1:0] old_fields, bit [1:0] middle_fields, bit [1:0] new_fields, int release_delay);
+    drain(2000);
+    ring_write({1'b0, old_fields});
+    quiet_requests++;
+
+    if (order == 2) begin
+      ring_push_word({14'd0, middle_fields}, 0);
+      ring_push(0, 1, 0, 0);
+      ring_wait_sent();
+      wait_cycles(release_delay > 100 ? 12 : 3);
+    end
+    rst_request = 1;
+    wait_cycles(2);
+    if (order == 1) begin
+      ring_push_word({14'd0, middle_fields}, 0);
+      ring_push(0, 1, 0, 0);
+    end
+    ring_push_word({14'd0, new_fields}, 0);
+    ring_push(0, 1, 0, 0);
+    ring_wait_sent();
+
+    // release_delay counts from the falling ring_clk edge ahead of the last update
+    wait_cycles(release_delay);
+    exit_wakes = 20;
+    exit_fma_port = new_fields[RING_FMA_BIND] ? PORT_FMA1 : PORT_FMA0;
+    exit_fma_blocker = new_fields[RING_FMA_BIND];
+    rst_request = 0;
+    while (core_in_reset) wait_cycles(1);
+    drain(2000);
+    while (config_pending) wait_cycles(1);
+    quiet_requests--;
+    check_readback({1'b0, new_fields});
+  endtask
+
+  task automatic test_reset_fetch();
+    bit [1:0] old_fields [2][3] = '{'{2'b11, 2'b01, 2'b00}, '{2'b11, 2'b11, 2'b00}};
+    bit [1:0] middle_fields [2][3] = '{'{2'b00, 2'b11, 2'b11}, '{2'b00, 2'b01, 2'b01}};
+    bit [1:0] new_fields [2] = '{2'b00, 2'b10};
+    int short_delay [3] = '{1, 4, 9};
+    for (int length = 0; length < 2; length++) begin
+      for (int order = 0; order < 3; order++) begin
+        for (int set = 0; set < 2; set++)
+          reset_fetch_round(order, old_fields[set][order], middle_fields[set][order], new_fields[set], length == 0 ? short_delay[order] : 600);
+      end
+    end
+    ring_write(3'b000);
+    run_traffic(200);
+    drain(2000);
+    check_all_credits_home();
+  endtask
+
   task automatic test_reset_ring();
     run_traffic(100);
     for (int updates = 1; updates <= 2; updates++) begin
@@ -2777,6 +2895,112 @@ module cuesta_iq_tb;
     ring_reset_pulse(1);
     check_readback(3'b000);
     test_mode = 0;
+    run_traffic(200);
+    drain(2000);
+    check_all_credits_home();
+  endtask
+
+  // A ring reset pulse of width_ns from offset_ns after a falling edge of ring_clk, with no rising edge inside
+  task automatic ring_reset_glitch(real offset_ns, real width_ns);
+    real half;
+    half = ring_period_ns / 2.0;
+    if (offset_ns < half ? offset_ns + width_ns > half - 0.05 : offset_ns < half + 0.05 || offset_ns + width_ns > 2.0 * half - 0.05)
+      fail("bench: a ring reset pulse over a ring_clk edge");
+    wait_ring_idle();
+    pulse_offset_ns = offset_ns;
+    pulse_armed = 1;
+    @(ring_tick_event);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    pulse_cycle = cycle;
+    #(width_ns);
+    ring_rst_n = 1'b1;
+    @(ring_tick_event);
+    while (ring_model.in_reset) @(ring_tick_event);
+  endtask
+
+  function automatic string status_text(bit [RING_BITS-1:0] word);
+    return $sformatf("done %b, fail %b, refused %b, macro %0d, address %0d, busy %b", word[RING_BIST_DONE],
+                     word[RING_BIST_FAIL], word[RING_BIST_REFUSED], word[RING_BIST_MACRO_LSB +: 3],
+                     word[RING_BIST_ADDR_LSB +: 6], word[RING_BIST_BUSY]);
+  endfunction
+
+  // The pulse must abort BIST and clear bist_start without a rise, so two status reads after it show nothing,
+  // and with the queue in reset the macros see no access between them
+  task automatic ring_glitch_round(real offset_ns, real width_ns);
+    bit [RING_BITS-1:0] word;
+    longint reads_before;
+    longint writes_before;
+    ring_reset_glitch(offset_ns, width_ns);
+    status_known = '0;
+    status_known[2:0] = '1;
+    while (cycle < pulse_cycle + 60) wait_cycles(1);
+    for (int read = 0; read < 2; read++) begin
+      longint read_cycle;
+      read_cycle = cycle;
+      ring_read(word);
+      if (word != '0)
+        fail($sformatf("status read %0d cycles after a %0d ps ring reset pulse %0.2f ns after a falling ring_clk edge: %s, bist_start %b",
+                       read_cycle - pulse_cycle, int'(width_ns * 1000.0), offset_ns, status_text(word), word[RING_BIST_START]));
+      if (read == 0) begin
+        reads_before = longint'(fakeregfile_fault_pkg::read_count);
+        writes_before = longint'(fakeregfile_fault_pkg::write_count);
+        wait_cycles(240);
+      end
+    end
+    if (core_in_reset && (longint'(fakeregfile_fault_pkg::read_count) != reads_before ||
+                          longint'(fakeregfile_fault_pkg::write_count) != writes_before))
+      fail($sformatf("macro accesses after a %0d ps ring reset pulse", int'(width_ns * 1000.0)));
+    set_status(0, 0, 0, 0, 0, 0);
+    bist_hold = 0;
+  endtask
+
+  task automatic test_ring_reset_short();
+    bit [RING_BITS-1:0] word;
+    real offsets [8] = '{2.55, 2.6, 2.7, 2.55, 3.45, 0.4, 1.9, 0.05};
+    real widths [8] = '{0.1, 0.4, 0.8, 1.5, 1.5, 1.5, 0.5, 0.1};
+    drain(2000);
+    ring_write(3'b000);
+
+    // out of reset, after a refused start
+    for (int k = 0; k < 8; k++) begin
+      bist_start(1);
+      set_status(0, 0, 1, 0, 0, 0);
+      check_readback(3'b100);
+      ring_glitch_round(offsets[k], widths[k]);
+    end
+
+    // out of reset, after a finished run
+    for (int k = 0; k < 4; k++) begin
+      rst_request = 1;
+      wait_cycles(4);
+      bist_start(0);
+      bist_wait_done(word);
+      set_status(1, 0, 0, 0, 0, 0);
+      bist_hold = 0;
+      rst_request = 0;
+      while (core_in_reset) wait_cycles(1);
+      resume_counters();
+      ring_glitch_round(offsets[2 * k], widths[2 * k]);
+    end
+
+    // in reset, during a run and after a finished run
+    rst_request = 1;
+    wait_cycles(4);
+    for (int k = 0; k < 8; k++) begin
+      bist_start(0);
+      wait_cycles(40 + 40 * k);
+      ring_glitch_round(offsets[k], widths[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      bist_start(0);
+      bist_wait_done(word);
+      set_status(1, 0, 0, 0, 0, 0);
+      ring_glitch_round(offsets[2 * k + 1], widths[2 * k + 1]);
+    end
+    rst_request = 0;
+    while (core_in_reset) wait_cycles(1);
+    resume_counters();
     run_traffic(200);
     drain(2000);
     check_all_credits_home();
@@ -2944,13 +3168,96 @@ module cuesta_iq_tb;
     check_all_credits_home();
   endtask
 
-  // An update while a core reset holds up the transfer that the reset asked for. That transfer still carries
-  // spec_disable at 1 and lands within a few cycles out of reset, while the update needs a whole four-phase
-  // handshake more. A load wake in between is therefore held until final.
+  // A BIST start from a falling bist_start, then status reads back to back from gap ring cycles after the start's
+  // update. No read may report the run as finished before it ends, and the last one gives its own result. An
+  // address of -1 runs with good macros.
+  task automatic bist_repeat_round(int gap, int address);
+    bit [RING_BITS-1:0] word;
+    bit fault;
+    int reads;
+    longint elapsed;
+    longint reads_before;
+    longint writes_before;
+    fault = address >= 0;
+    fakeregfile_fault_pkg::fault_instance = "u_payload_p1_b0";
+    fakeregfile_fault_pkg::fault_address = fault ? address : 0;
+    fakeregfile_fault_pkg::fault_bit = 13;
+    fakeregfile_fault_pkg::fault_value = 1;
+    fakeregfile_fault_pkg::fault_enable = fault;
+    wait_ring_idle();
+    status_known = '0;
+    status_known[2:0] = '1;
+    bist_start_rise = 0;
+    counters_checked = 0;
+    bist_hold = 1;
+    reads_before = longint'(fakeregfile_fault_pkg::read_count);
+    writes_before = longint'(fakeregfile_fault_pkg::write_count);
+    ring_push_word(16'h0000, 0);
+    ring_push(0, 1, 0, 0);
+    ring_push_word(16'h0004, 0);
+    ring_push(0, 1, 0, 0);
+    repeat (gap) ring_push(0, 0, 0, 0);
+
+    reads = 0;
+    do begin
+      ring_capture_count = 0;
+      ring_push(0, 1, 0, 0);
+      ring_push_word(16'h0004, 1);
+      wait_ring_idle();
+      word = ring_captured;
+      reads++;
+      if (!bist_start_rise) fail("bench: bist_start did not rise");
+      elapsed = cycle - bist_rise_cycle;
+      if (word[RING_BIST_REFUSED]) fail($sformatf("status read %0d after a BIST start in reset: %s", reads, status_text(word)));
+      if (!word[RING_BIST_FAIL] && (word[RING_BIST_MACRO_LSB +: 3] != 0 || word[RING_BIST_ADDR_LSB +: 6] != 0))
+        fail($sformatf("status read %0d after a BIST start gives a macro or address without a fault: %s", reads, status_text(word)));
+      if (elapsed > BIST_MAX_CYCLES) fail("BIST never finished");
+    end while (word[RING_BIST_BUSY] || !word[RING_BIST_DONE]);
+
+    if (elapsed < BIST_MIN_CYCLES)
+      fail($sformatf("status read %0d, %0d cycles after a BIST start with %0d idle ring cycles before the first read, reports the run finished: %s",
+                     reads, elapsed, gap, status_text(word)));
+    if (word[RING_BIST_FAIL] !== fault || word[RING_BIST_MACRO_LSB +: 3] !== 3'(fault ? 2 : 0) ||
+        word[RING_BIST_ADDR_LSB +: 6] !== 6'(fault ? address : 0))
+      fail($sformatf("BIST run with %s ends with %s", fault ? $sformatf("bit 13 of address %0d stuck at 1 in macro 2", address) : "good macros",
+                     status_text(word)));
+    if (longint'(fakeregfile_fault_pkg::read_count) - reads_before != FULL_BIST_ACCESSES ||
+        longint'(fakeregfile_fault_pkg::write_count) - writes_before != FULL_BIST_ACCESSES)
+      fail($sformatf("repeated BIST run made %0d reads and %0d writes, March C- takes %0d of each",
+                     longint'(fakeregfile_fault_pkg::read_count) - reads_before,
+                     longint'(fakeregfile_fault_pkg::write_count) - writes_before, FULL_BIST_ACCESSES));
+    set_status(1, fault, 0, fault ? 2 : 0, fault ? address : 0, 0);
+    fakeregfile_fault_pkg::fault_enable = 0;
+    bist_hold = 0;
+  endtask
+
+  task automatic test_bist_repeat();
+    drain(2000);
+    ring_write(3'b000);
+    rst_request = 1;
+    wait_cycles(4);
+    bist_repeat_round(4, 50);
+    bist_repeat_round(0, 50);
+    bist_repeat_round(1, 50);
+    bist_repeat_round(2, -1);
+    bist_repeat_round(0, -1);
+    bist_repeat_round(1, -1);
+    bist_repeat_round(0, 37);
+    bist_repeat_round(1, 50);
+    ring_write(3'b000);
+    rst_request = 0;
+    while (core_in_reset) wait_cycles(1);
+    resume_counters();
+    run_traffic(100);
+    drain(2000);
+    check_all_credits_home();
+  endtask
+
+  // An update during a core reset that takes spec_disable from 1 to 0. The fetch at the end of the reset brings
+  // the ring's fields as they are then, so a load wake soon after the reset is broadcast at once.
   task automatic update_during_held_transfer();
     bit [RING_BITS-1:0] old_word;
     int load_tag;
-    longint wake;
     drain(2000);
     ring_write(3'b001);
     quiet_requests++;
@@ -2961,15 +3268,8 @@ module cuesta_iq_tb;
     rst_request = 0;
     while (core_in_reset) wait_cycles(1);
 
-    // the model takes the core's field for this one wake
     load_tag = new_tag(0);
-    wake = cycle + 8;
-    queue_load(load_tag, wake, 0, 0, 0, -1);
-    while (cycle < wake) wait_cycles(1);
-    core_spec_disable = 1;
-    wait_cycles(1);
-    core_spec_disable = 0;
-
+    queue_load(load_tag, cycle + 8, 0, 0, 0, -1);
     wait_cycles(CONFIG_SETTLE + 4);
     quiet_requests--;
     check_readback(3'b000);
@@ -3157,7 +3457,10 @@ module cuesta_iq_tb;
         "history": test_history();
         "reset_core": test_reset_core();
         "reset_ring": test_reset_ring();
+        "reset_fetch": test_reset_fetch();
+        "ring_reset_short": test_ring_reset_short();
         "bist": test_bist();
+        "bist_repeat": test_bist_repeat();
         "ring": test_ring();
         "random": test_random();
         "age_pair": test_age_pair();
