@@ -5,9 +5,10 @@ Cuesta-IQ is delivered as one hard block, ``cuesta_iq``, for each core. This
 note gives what the core's integration receives, what the block assumes about
 its surroundings, and which figures are estimates. The block is not signed
 off yet. The README's table gives each target's current figure and the run
-that measured it, and ``signoff/pending`` lists every open item. Run 030 is
-the last routed design and the release run, and the views come from its
-final database, which has no post-route ECO. Figures below that name run 016 were taken on that
+that measured it, and ``signoff/pending`` lists every open item. Run 031 is
+the last routed design, and the views come from its final database, which
+has no post-route ECO. Release 1.0 came from run 030, before the ring and
+BIST crossings were mended. Figures below that name run 016 were taken on that
 run's clock-tree database with placement estimates for the wires, before
 the array was rebuilt from groups, and stand until they are measured again.
 
@@ -56,16 +57,16 @@ Clocks and resets
    * - clock
      - period
      - pin
-     - insertion delay to the registers (run 030, clock tree)
+     - insertion delay to the registers (run 031, clock tree)
    * - ``clk``
      - 1.176 ns
      - north edge, middle, M5
-     - mean 565.1 ps at SS (549.7 to 588.0 ps over 10,723 registers) and
-       277.9 ps at FF
+     - mean 577.6 ps at SS (562.7 to 600.4 ps over 10,724 registers) and
+       282.0 ps at FF
    * - ``ring_clk``
      - 5 ns
      - west edge, M4
-     - mean 96.4 ps at SS and 47.3 ps at FF over 37 registers
+     - mean 100.2 ps at SS and 49.3 ps at FF over 42 registers
 
 The two clocks are asynchronous to each other. Every crossing between them
 goes through a two-flop synchronizer or a four-phase handshake inside the
@@ -73,7 +74,7 @@ block, so the level above needs no relation between them.
 
 Port timing counts from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The core's clock tree must therefore reach the ``clk``
-pin about one insertion delay (565.1 ps at SS in run 030) before it reaches
+pin about one insertion delay (577.6 ps at SS in run 031) before it reaches
 the neighbours' port registers. The timing models carry this latency in
 their arcs.
 
@@ -220,7 +221,7 @@ position in microns from the die's lower-left corner, west to east on the
 north and south edges and south to north on the east and west edges. Every
 bus runs in ascending bit order in that direction.
 
-The spans below are from run 030's final database (die 235.494 x 147.150 um),
+The spans below are from run 031's final database (die 235.656 x 147.420 um),
 as ``make pin-order`` wrote them. That run's files are committed in
 ``doc/pins/``.
 
@@ -235,29 +236,29 @@ as ``make pin-order`` wrote them. That run's files are committed in
    * - north
      - ``credit_ready``, ``credit_count``
      - 4
-     - 59.4 to 60.7
+     - 59.5 to 60.8
    * - north
      - dispatch slot 0 (``dispatch_uop[126:0]``)
      - 127
-     - 61.6 to 116.0
+     - 61.7 to 116.1
    * - north
      - ``dispatch_valid[0]``, ``rst_n``, ``clk``, ``dispatch_valid[1]``
      - 4
-     - 116.5 to 118.6, ``clk`` at 117.8, the middle of the edge
+     - 116.6 to 118.7, ``clk`` at 117.9, the middle of the edge
    * - north
      - dispatch slot 1 (``dispatch_uop[253:127]``)
      - 127
-     - 119.1 to 173.5
+     - 119.1 to 173.6
    * - north
      - ``wake_`` broadcasts 0 to 5, each as valid, kind and tag
      - 66
-     - 174.3 to 202.4
+     - 174.4 to 202.5
    * - south
      - FMA0, FMA1, permute, integer-vector: each port's ``issue_valid``,
        three segment sources, ``issue_payload``, predicate, vector length
        and destination
      - 4 x 115
-     - 14.7 to 47.5, 72.4 to 105.3, 130.2 to 163.1, 188.0 to 220.9
+     - 14.7 to 47.5, 72.5 to 105.3, 130.3 to 163.2, 188.2 to 221.0
    * - east
      - load channel 0, then channel 1, each as valid, kind, tag and cancel
      - 24
@@ -270,13 +271,13 @@ as ``make pin-order`` wrote them. That run's files are committed in
    * - west
      - ``test_mode``, ``scan_en``
      - 2
-     - 87.6 and 88.6
+     - 87.7 and 88.7
    * - west
      - ``scan_in[i]`` and ``scan_out[i]``, moved at stitching to the height
        of chain i's first and last flop, so that they mix with the pins
        above
      - 16
-     - 5.8 to 131.1
+     - 5.5 to 133.5
 
 Each issue port's pins lie under its own macro pair, with the payload under
 the channel between the two banks, where both banks' read data leave. The
@@ -362,16 +363,14 @@ hold arc of ``dispatch_uop[0]`` at 381.34 ps in the model against 202.28 ps
 in the block. With a value that is no number it stopped at the line.
 The clock-to-output tables and the clock-tree path arcs are not compared.
 
-On run 030's final database with its extracted SPEF (``make
-abstract-check`` inside the release run's ``make signoff``), each corner's
-model missed on 3 of 1,137 arcs, which ``signoff/pending`` lists under
-``timing_abstract``: the models hold setup arcs on ``load_wake_valid[0]``
-and ``[1]`` (-123.5 and -106.0 ps at SS, -72.9 and -62.6 ps at TT, -40.1
-and -33.8 ps at FF) that the block's own timing does not find, and the hold
-arc of ``ring_update`` is 4.3, 3.0 and 2.3 ps less negative in the model
-than in the block. The derates' share there was up to 48.1 ps on a setup
-arc and 37.7 ps on a hold arc at SS, 37.2 and 27.4 ps at TT, and 31.1 and
-21.8 ps at FF, the margin that the level above must keep.
+On run 031's final database with its extracted SPEF (``make
+abstract-check``), each corner's model matched the block's own timing on all
+1,138 arcs within 1.0 ps. Run 030's models had missed on 3 arcs a corner
+(setup arcs on ``load_wake_valid[0]`` and ``[1]`` that the block's timing did
+not find, and the hold arc of ``ring_update``), and in run 031 the check
+found none of those misses. The cause of the change was not traced. The derates' share is up to 50.8 ps on a setup
+arc (``load_wake_valid[1]``) and 37.0 ps on a hold arc (``dispatch_uop[29]``)
+at SS, the margin that the level above must keep.
 
 Estimates
 ---------
@@ -401,7 +400,7 @@ cells, so it holds only while the core's bumps land on the block's M9 straps
 as assumed. In a hierarchy the drops of the levels add, so the block takes
 2.0% of the 2.4% at full load, and the remaining 0.4% is left to the levels
 above it (package and any core grid between the bumps and the block's M9).
-Run 030 measured 1.38% on VDD and 1.62% on VSS at full load from the bump
+Run 031 measured 1.38% on VDD and 1.58% on VSS at full load from the bump
 feeds, within that share. Its sign-off check holds the block to the whole
 2.4%, so the share is kept by that margin and has to be checked again on
 every routed run.
@@ -410,8 +409,8 @@ Test
 ----
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, within one
-flop of each other in length (run 030: 1,343 or 1,344 flops). Chain 0 starts
-with the 34 flops on ``ring_clk`` and passes to ``clk`` through a lockup
+flop of each other in length (run 031: 1,343 or 1,344 flops). Chain 0 starts
+with the 39 flops on ``ring_clk`` and passes to ``clk`` through a lockup
 latch. The kit's scan flop has only an inverted output, so a bit shifted
 through a chain comes out inverted once for each flop; the chain list that
 the flow writes (``chains.txt``) gives each chain's order. Scan enable and
@@ -433,9 +432,9 @@ without a fault, with March C-'s 2,560 reads and 2,560 writes over the
 eight macros, and fails on any fault that BIST reports, naming the macro and
 address.
 
-On run 030's final netlist, without fill, taps and decap, the run was done
-and clean when its status was read 753 ``clk`` cycles after the start (run
-016's netlist gave the same). With bit 13 of address 37 stuck at 1 in
-``u_payload_p1_b0`` it reported macro 2 at address 37 (runs 029 and 030), and with
+On run 031's final netlist, without fill, taps and decap, the run was done
+and clean when its status was read 753 ``clk`` cycles after the start (runs
+016 and 030 gave the same). With bit 13 of address 37 stuck at 1 in
+``u_payload_p1_b0`` it reported macro 2 at address 37 (runs 029 to 031), and with
 bit 63 of address 0 stuck at 0 in ``u_payload_p3_b1`` macro 7 at address 0
 (run 016), and failed both times as it should.

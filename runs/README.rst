@@ -321,6 +321,16 @@ them.
      - 143 (router); 14 LVS shorts; no judged violation in the sampled DRC
      - 113,461 placed
      - 13,097.5 synthesized
+   * - 031
+     - 3999949 (flow of c072b4e), the mended ring and BIST crossings
+     - ``make final views`` on an empty build folder: detailed routing (ten optimization passes), final database, GDS, views; ``signoff run --record`` and the own checks
+     - -33.0 (placement), -125.9 (tree), -334.1 (global route), -352.5 (repaired), -392.4 (extracted, SS), -25.6 (extracted, TT)
+     - -2.0 (placement), -45.7 (tree), -211.0 (global route), -157.9 (repaired), -314 (extracted, SS)
+     - -17.4 at FF (tree), -40.3 at FF (global route), -37.2 (repaired), -36.9 at FF (extracted)
+     - 397 (ten iterations), 394 after repair
+     - 657 (router); 31 LVS shorts; 10 markers in the sampled DRC
+     - 114,105 placed
+     - 13,121.1 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -331,5 +341,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``.
 Pictures are in ``images/``.
