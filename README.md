@@ -199,7 +199,7 @@ the floorplan and scan check, `signoff run --early` on the placed database,
 the share of flops behind clock gates and the directed protocol cases (about
 25 s at four threads, nearly all of it the Verilator build). `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 16 minutes on 58cd265 (about 13 minutes on 87c72b7).
+took 12 minutes on a877544 (16 minutes on 58cd265).
 
 ## Building
 
