@@ -1508,32 +1508,6 @@ module cuesta_iq_tb;
     @(ring_tick_event);
   endtask
 
-  task automatic ring_shift_word(bit [RING_BITS-1:0] word, output bit [RING_BITS-1:0] read_word);
-    ring_command_t command;
-    wait_ring_idle();
-    ring_capture_count = 0;
-    for (int k = 0; k < RING_BITS; k++) begin
-      command.shift = 1;
-      command.update = 0;
-      command.data = word[k];
-      command.capture = 1;
-      ring_commands.push_back(command);
-    end
-    wait_ring_idle();
-    read_word = ring_captured;
-  endtask
-
-  task automatic ring_update_now();
-    ring_command_t command;
-    wait_ring_idle();
-    command.shift = 0;
-    command.update = 1;
-    command.data = 0;
-    command.capture = 0;
-    ring_commands.push_back(command);
-    wait_ring_idle();
-  endtask
-
   function automatic void ring_push(bit shift, bit update, bit data, bit capture);
     ring_command_t command;
     command.shift = shift;
@@ -1546,6 +1520,20 @@ module cuesta_iq_tb;
   function automatic void ring_push_word(bit [RING_BITS-1:0] word, bit capture);
     for (int k = 0; k < RING_BITS; k++) ring_push(1, 0, word[k], capture);
   endfunction
+
+  task automatic ring_shift_word(bit [RING_BITS-1:0] word, output bit [RING_BITS-1:0] read_word);
+    wait_ring_idle();
+    ring_capture_count = 0;
+    ring_push_word(word, 1);
+    wait_ring_idle();
+    read_word = ring_captured;
+  endtask
+
+  task automatic ring_update_now();
+    wait_ring_idle();
+    ring_push(0, 1, 0, 0);
+    wait_ring_idle();
+  endtask
 
   // returns once the last queued command has been driven
   task automatic ring_wait_sent();
@@ -1572,21 +1560,12 @@ module cuesta_iq_tb;
   // Two updates two ring cycles apart: 010 and then, after one more shift, 001
   task automatic ring_write_pair();
     bit [RING_BITS-1:0] old_word;
-    ring_command_t command;
     quiet_requests++;
     wait_cycles(8);
     ring_shift_word({13'd0, 3'b010}, old_word);
-    command.shift = 0;
-    command.update = 1;
-    command.data = 0;
-    command.capture = 0;
-    ring_commands.push_back(command);
-    command.shift = 1;
-    command.update = 0;
-    ring_commands.push_back(command);
-    command.shift = 0;
-    command.update = 1;
-    ring_commands.push_back(command);
+    ring_push(0, 1, 0, 0);
+    ring_push(1, 0, 0, 0);
+    ring_push(0, 1, 0, 0);
     wait_ring_idle();
     wait_cycles(CONFIG_SETTLE + 4);
     quiet_requests--;
@@ -2859,14 +2838,7 @@ module cuesta_iq_tb;
       ring_rst_request = 1;
       repeat (3) @(ring_tick_event);
       if (variant == 0) begin
-        ring_command_t command;
-        for (int k = 0; k < RING_BITS; k++) begin
-          command.shift = 1;
-          command.update = 0;
-          command.data = k == 1;
-          command.capture = 0;
-          ring_commands.push_back(command);
-        end
+        ring_push_word(16'h0002, 0);
         quiet_requests++;
         ring_rst_request = 0;
         wait_ring_idle();
@@ -2878,12 +2850,7 @@ module cuesta_iq_tb;
         ring_write(3'b000);
       end
       else begin
-        ring_command_t command;
-        command.shift = 0;
-        command.update = 1;
-        command.data = 0;
-        command.capture = 0;
-        ring_commands.push_back(command);
+        ring_push(0, 1, 0, 0);
         ring_rst_request = 0;
         wait_ring_idle();
         check_readback(3'b000);
