@@ -67,7 +67,7 @@
       "+test=cancel",
       "+test=unpipelined",
       "+test=history",
-      "+test=reset_core,reset_fetch",
+      "+test=reset_core,reset_fetch,double_reset,update_after_reset",
       "+test=bist,bist_repeat",
       "+test=ring,reset_ring,ring_reset_short",
       "+test=random +seed=1",

@@ -377,6 +377,43 @@ module cuesta_iq_tb;
   int exit_fma_port = PORT_FMA0;
   bit exit_fma_blocker = 1'b0;
 
+  // Field probes from the first cycle out of a core reset. A load wake of cycle t appears on wake_ in t+4 with
+  // spec_disable 0 and in t+6 with 1, and a lone FMA micro-op from slot 1 binds to FMA0 with fma_bind 0 and to
+  // FMA1 with 1, because both FMA ports are empty when it binds.
+  typedef struct {
+    int index;
+    int channel;
+    longint cycle;
+  } wake_probe_t;
+
+  typedef struct {
+    int id;
+    longint cycle;
+  } bind_probe_t;
+
+  bit probe_armed = 1'b0;
+  int probe_length = 0;
+  int probe_channel = 0;
+  bit [1:0] probe_final = '0;
+  int probe_offset [2] = '{0, 0};
+  bit probe_steady [2] = '{0, 0};
+  string probe_context = "";
+  longint probe_exit = 0;
+  longint probe_from [2] = '{0, 0};
+  bit probe_settled [2] = '{0, 0};
+  longint probe_first_final [2] = '{-1, -1};
+  longint spec_blind_until = 0;
+  longint bind_blind_until = 0;
+  wake_probe_t wake_probes [$];
+  bind_probe_t bind_probes [$];
+  int fetch_seen_earliest = 0;
+  int fetch_seen_latest = -1;
+
+  // sub-cycle core reset pulses, and the ring_clk edges that the reset sweeps are placed against
+  bit rst_pulse_next = 1'b0;
+  real ring_rise_ns = 0.0;
+  real ring_update_ns = 0.0;
+
   // Tags
 
   function automatic int tag_index(logic [1:0] kind, logic [TAG_BITS-1:0] tag);
@@ -696,6 +733,91 @@ module cuesta_iq_tb;
     exit_wakes = 0;
   endfunction
 
+  // Probe traffic from the first cycle out of reset. Until a field's deadline the model runs on the reset value
+  // while the core may already hold the ring's, so the outputs that show the field are left to the probes until
+  // the last probe from before the deadline has left.
+  function automatic void start_probes();
+    probe_exit = cycle;
+    wake_probes.delete();
+    bind_probes.delete();
+    for (int f = 0; f < 2; f++) begin
+      probe_from[f] = cycle + probe_offset[f];
+      probe_settled[f] = 0;
+      probe_first_final[f] = -1;
+    end
+    spec_blind_until = probe_offset[RING_SPEC_DISABLE] > 0 ? probe_from[RING_SPEC_DISABLE] + 6 : 0;
+    bind_blind_until = probe_offset[RING_FMA_BIND] > 0 ? probe_from[RING_FMA_BIND] + ISSUE_LATENCY : 0;
+
+    for (int t = 0; t < probe_length; t += 3) begin
+      wake_probe_t probe;
+      probe.index = new_tag(0);
+      probe.channel = probe_channel;
+      probe.cycle = cycle + t;
+      queue_load(probe.index, probe.cycle, probe.channel, 0, 0, -1);
+      wake_probes.push_back(probe);
+    end
+    for (int t = 2; t < probe_length; t += 4) begin
+      bind_probe_t probe;
+      int port;
+      probe.cycle = cycle + t;
+      probe.id = queue_uop(make_uop(CLASS_FMA, 4, 0, -1, -1, -1), probe.cycle, 1, 1);
+      port = probe_final[RING_FMA_BIND] ? PORT_FMA1 : PORT_FMA0;
+      expect_issue(probe.id, probe.cycle + ISSUE_LATENCY, probe.cycle + 1 >= probe_from[RING_FMA_BIND] ? port : -1);
+      bind_probes.push_back(probe);
+    end
+  endfunction
+
+  function automatic void note_probe(int field, bit value, longint at, string what);
+    string name;
+    name = field == RING_SPEC_DISABLE ? "spec_disable" : "fma_bind";
+    if (at >= probe_from[field] && value != probe_final[field])
+      fail($sformatf("%s of cycle R+%0d shows %s %b, but the core must use the ring's fields %b from R+%0d (R is cycle %0d, %s)",
+                     what, at - probe_exit, name, value, probe_final, probe_from[field] - probe_exit, probe_exit,
+                     probe_context));
+    if (probe_steady[field] && probe_settled[field] && value != probe_final[field])
+      fail($sformatf("%s of cycle R+%0d shows %s %b after the core had taken %b (R is cycle %0d, %s)", what,
+                     at - probe_exit, name, value, probe_final[field], probe_exit, probe_context));
+    if (value == probe_final[field]) begin
+      probe_settled[field] = 1;
+      if (probe_first_final[field] < 0) probe_first_final[field] = at - probe_exit;
+    end
+  endfunction
+
+  function automatic void watch_probes();
+    bit explained [LOAD_CHANNELS];
+    for (int c = 0; c < LOAD_CHANNELS; c++) explained[c] = 0;
+    for (int n = 0; n < wake_probes.size(); n++) begin
+      int i;
+      bit shown;
+      i = PORTS + wake_probes[n].channel;
+      shown = wake_valid[i] === 1'b1 &&
+              tag_index(wake_kind[2 * i +: 2], wake_tag[TAG_BITS * i +: TAG_BITS]) == wake_probes[n].index;
+      if (cycle == wake_probes[n].cycle + 6 && !shown)
+        fail($sformatf("load wake of cycle R+%0d on channel %0d is not on wake_ 4 or 6 cycles later (R is cycle %0d, %s)",
+                       wake_probes[n].cycle - probe_exit, wake_probes[n].channel, probe_exit, probe_context));
+      if (!shown) continue;
+      if (cycle != wake_probes[n].cycle + 4 && cycle != wake_probes[n].cycle + 6) continue;
+      explained[wake_probes[n].channel] = 1;
+      note_probe(RING_SPEC_DISABLE, cycle == wake_probes[n].cycle + 6, wake_probes[n].cycle, "load wake");
+      wake_probes.delete(n);
+      n--;
+    end
+    for (int c = 0; c < LOAD_CHANNELS; c++) begin
+      if (cycle < spec_blind_until && wake_valid[PORTS + c] === 1'b1 && !explained[c])
+        fail($sformatf("wake %0d shows a load wake that no probe sent", PORTS + c));
+    end
+
+    for (int n = 0; n < bind_probes.size(); n++) begin
+      int port;
+      if (!issue_port_of.exists(bind_probes[n].id)) continue;
+      port = issue_port_of[bind_probes[n].id];
+      if (port != PORT_FMA0 && port != PORT_FMA1) fail($sformatf("FMA micro-op %0d left on port %0d", bind_probes[n].id, port));
+      note_probe(RING_FMA_BIND, port == PORT_FMA1, bind_probes[n].cycle + 1, "FMA binding");
+      bind_probes.delete(n);
+      n--;
+    end
+  endfunction
+
   // Output comparison
 
   function automatic void compare_outputs();
@@ -704,6 +826,7 @@ module cuesta_iq_tb;
     if (credit_count !== expected.credit_count)
       fail($sformatf("credit_count is %0d, the model returns %0d", credit_count, expected.credit_count));
     for (int p = 0; p < PORTS; p++) begin
+      if (p <= PORT_FMA1 && cycle < bind_blind_until) continue;
       if (issue_valid[p] !== expected.issue_valid[p]) begin
         fail($sformatf("issue_valid[%0d] is %b, the model expects %b (model payload %h)", p, issue_valid[p],
                        expected.issue_valid[p], expected.issue_payload[PAYLOAD_BITS * p +: PAYLOAD_BITS]));
@@ -738,6 +861,7 @@ module cuesta_iq_tb;
                        expected.issue_dest_kind[2 * p +: 2], expected.issue_dest_tag[TAG_BITS * p +: TAG_BITS]));
     end
     for (int i = 0; i < BROADCASTS; i++) begin
+      if (i >= PORTS && cycle < spec_blind_until) continue;
       if (wake_valid[i] !== expected.wake_valid[i])
         fail($sformatf("wake_valid[%0d] is %b, the model expects %b (kind %0d tag %h)", i, wake_valid[i],
                        expected.wake_valid[i], expected.wake_kind[2 * i +: 2], expected.wake_tag[TAG_BITS * i +: TAG_BITS]));
@@ -1264,6 +1388,7 @@ module cuesta_iq_tb;
     bit rst_now;
     bit in_reset_now;
     bit held;
+    bit pulse_now;
 
     // leaving a BIST hold shows as the first credit
     if (bist_hold && bist_release_expected && !core_in_reset && credit_count !== 3'd0 && model.out.credit_count == 0) begin
@@ -1277,6 +1402,7 @@ module cuesta_iq_tb;
 
     if (cycle >= 2) compare_outputs();
     observe_outputs();
+    if (wake_probes.size() != 0 || bind_probes.size() != 0 || cycle < spec_blind_until) watch_probes();
     // accesses of the cycle in which the reset was asserted may still have been made
     if (rebase_next) rebase_counters();
     rebase_next = 0;
@@ -1284,7 +1410,9 @@ module cuesta_iq_tb;
 
     // reset requests take effect from this cycle, asynchronously
     rst_now = !rst_request;
-    in_reset_now = test_mode ? !rst_now : !rst_now || !rst_driven_last || !model.sync_second;
+    pulse_now = rst_pulse_next;
+    rst_pulse_next = 0;
+    in_reset_now = test_mode ? !rst_now : !rst_now || !rst_driven_last || pulse_now || !model.sync_second;
     held = in_reset_now || bist_hold;
 
     // rename has its own synchronizer, which may resolve a cycle later
@@ -1301,7 +1429,7 @@ module cuesta_iq_tb;
     end
 
     in.rst_n = rst_now;
-    in.rst_n_low = !rst_now || !rst_driven_last;
+    in.rst_n_low = !rst_now || !rst_driven_last || pulse_now;
     in.test_mode = test_mode;
     in.bist_hold = bist_hold;
     in.dispatch_valid = '0;
@@ -1319,6 +1447,8 @@ module cuesta_iq_tb;
         core_spec_disable = 0;
         core_fma_bind = 0;
         config_pending = 0;
+        wake_probes.delete();
+        bind_probes.delete();
       end
       reset_cycles++;
       if (reset_cycles == 1) rebase_next = 1;
@@ -1348,6 +1478,7 @@ module cuesta_iq_tb;
           end
         end
         if (exit_wakes > 0) queue_exit_traffic();
+        if (probe_armed) start_probes();
         if (ring_fields[1:0] != 2'b00) begin
           config_pending = 1;
           config_pending_value = ring_fields[1:0];
@@ -1359,6 +1490,10 @@ module cuesta_iq_tb;
         core_spec_disable = config_pending_value[0];
         core_fma_bind = config_pending_value[1];
         config_pending = 0;
+      end
+      if (probe_armed) begin
+        core_spec_disable = cycle >= probe_from[RING_SPEC_DISABLE] && probe_final[RING_SPEC_DISABLE];
+        core_fma_bind = cycle >= probe_from[RING_FMA_BIND] && probe_final[RING_FMA_BIND];
       end
       in.credit_ready = !rename_in_reset && !credit_ready_hold;
       if (!rename_in_reset) begin
@@ -1459,6 +1594,7 @@ module cuesta_iq_tb;
       shift_now = command.shift;
       update_now = command.update;
       data_now = command.data;
+      if (command.update) ring_update_ns = $realtime + ring_period_ns / 2.0;
       if (command.capture) begin
         ring_captured[ring_capture_count] = ring_out;
         ring_capture_count++;
@@ -1489,6 +1625,8 @@ module cuesta_iq_tb;
     ring_fields = ring_model.fields;
     ring_cycle++;
   endfunction
+
+  always @(posedge ring_clk) ring_rise_ns = $realtime;
 
   always @(negedge ring_clk) begin
     if (started) begin
@@ -1587,6 +1725,78 @@ module cuesta_iq_tb;
     wait_cycles(low_cycles);
     rst_request = 0;
     while (core_in_reset) wait_cycles(1);
+  endtask
+
+  // A pulse of width_ns after the falling clk edge inside the next cycle, which no rising edge sees low
+  task automatic core_reset_glitch(real width_ns);
+    if (0.05 + width_ns > period_ns / 2.0 - 0.1) fail("bench: a core reset pulse over a clk edge");
+    rst_pulse_next = 1;
+    @(tick);
+    #(0.05);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Time from the last rising ring_clk edge before time_ns
+  function automatic real ring_phase(real time_ns);
+    real offset;
+    offset = time_ns - ring_rise_ns;
+    return offset - ring_period_ns * $floor(offset / ring_period_ns);
+  endfunction
+
+  // Waits for the clk tick after which a release (or a pulse) in the next cycle starts the first cycle out of
+  // reset between phase_ns and phase_ns + 0.3 ns after a rising ring_clk edge. The clk edges visit every such
+  // window of the ring_clk period within 17 cycles.
+  task automatic wait_exit_phase(real phase_ns, output real exit_ns);
+    for (int n = 0; n < 40; n++) begin
+      real late;
+      @(tick);
+      exit_ns = $realtime + 2.5 * period_ns;
+      late = ring_phase(exit_ns) - phase_ns;
+      late = late - ring_period_ns * $floor(late / ring_period_ns);
+      if (late < 0.3) return;
+    end
+    fail("bench: no clk edge at the wanted ring_clk phase");
+  endtask
+
+  function automatic real field_bound_ns();
+    return 6.0 * ring_period_ns + 4.0 * period_ns;
+  endfunction
+
+  function automatic int cycles_for(real span_ns);
+    return int'($ceil(span_ns / period_ns - 0.001));
+  endfunction
+
+  // Until a field's deadline the core may hold its reset value or the value of either word that the ring can
+  // send after the reset. A field that all of them give alike is exact from the first cycle out of reset, and
+  // one that only leaves its reset value for a single value must not return to it.
+  function automatic void plan_probes(bit [1:0] held_word, bit [1:0] last_word, int last_cycles);
+    int longest;
+    probe_final = last_word;
+    longest = 0;
+    for (int f = 0; f < 2; f++) begin
+      probe_steady[f] = held_word[f] == last_word[f];
+      if (!probe_steady[f]) probe_offset[f] = last_cycles;
+      else if (last_word[f]) probe_offset[f] = cycles_for(field_bound_ns());
+      else probe_offset[f] = 0;
+      if (probe_offset[f] > longest) longest = probe_offset[f];
+    end
+    probe_length = longest + 14;
+  endfunction
+
+  // Runs until the probes have left, then keeps the first sighting of a field that the fetch brings
+  task automatic finish_probes(longint exit_cycle);
+    while (cycle <= exit_cycle + probe_length + ISSUE_LATENCY) wait_cycles(1);
+    probe_armed = 0;
+    if (probe_exit != exit_cycle) fail($sformatf("bench: the reset ended in cycle %0d, not %0d", probe_exit, exit_cycle));
+    if (wake_probes.size() != 0 || bind_probes.size() != 0) fail("bench: probes left over");
+    for (int f = 0; f < 2; f++) begin
+      if (probe_offset[f] != cycles_for(field_bound_ns()) || !probe_final[f]) continue;
+      if (probe_first_final[f] < 0) fail("bench: no probe after the fetch bound");
+      if (fetch_seen_latest < 0 || probe_first_final[f] < fetch_seen_earliest) fetch_seen_earliest = probe_first_final[f];
+      if (probe_first_final[f] > fetch_seen_latest) fetch_seen_latest = probe_first_final[f];
+    end
   endtask
 
   task automatic ring_reset_pulse(int low_ring_cycles);
@@ -2822,6 +3032,162 @@ module cuesta_iq_tb;
     check_all_credits_home();
   endtask
 
+  // Two core resets whose ends lie two to four clk cycles apart, so closer than a ring_clk period. The second
+  // is a pulse inside the first, second or third cycle out of the first. The ring's fields were applied long
+  // before, and the core must hold them within the fetch bound of the second reset's end.
+  task automatic double_reset_round(bit [1:0] fields, real phase_ns, int gap, bit first_pulse, real width_ns,
+                                    output real second_phase);
+    real exit_ns;
+    longint first_exit;
+    drain(2000);
+    plan_probes(fields, fields, 0);
+    probe_channel = (gap + int'(first_pulse)) % 2;
+    if (!first_pulse) begin
+      rst_request = 1;
+      wait_cycles(2);
+      probe_armed = 1;
+    end
+    wait_exit_phase(phase_ns, exit_ns);
+    first_exit = cycle + 2;
+    second_phase = ring_phase(exit_ns + real'(gap + 2) * period_ns);
+    probe_context = $sformatf("the first reset ends %0.3f ns and the second %0.3f ns after a rising ring_clk edge",
+                              ring_phase(exit_ns), second_phase);
+    if (first_pulse) begin
+      core_reset_glitch(width_ns);
+      probe_armed = 1;
+    end
+    else begin
+      rst_request = 0;
+    end
+    while (cycle < first_exit + gap) wait_cycles(1);
+    core_reset_glitch(width_ns);
+    finish_probes(first_exit + gap + 2);
+    check_readback({1'b0, fields});
+  endtask
+
+  // Largest step between phases around the ring_clk period
+  function automatic real widest_phase_step(real phases [$]);
+    real widest;
+    phases.sort();
+    widest = phases[0] + ring_period_ns - phases[phases.size() - 1];
+    for (int n = 1; n < phases.size(); n++) begin
+      if (phases[n] - phases[n - 1] > widest) widest = phases[n] - phases[n - 1];
+    end
+    return widest;
+  endfunction
+
+  task automatic test_double_reset();
+    bit [1:0] fields [2] = '{2'b01, 2'b11};
+    real widths [3] = '{0.1, 0.25, 0.4};
+    real second_phases [3][$];
+    fetch_seen_earliest = 0;
+    fetch_seen_latest = -1;
+    drain(2000);
+
+    // each field set takes every other phase, so each spacing sees 24 phases
+    for (int set = 0; set < 2; set++) begin
+      ring_write({1'b0, fields[set]});
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int step = 0; step < 12; step++) begin
+          real second_phase;
+          double_reset_round(fields[set], real'(2 * step + set) * ring_period_ns / 24.0, gap, step % 2 == 1,
+                             widths[(step + gap) % 3], second_phase);
+          second_phases[gap].push_back(second_phase);
+        end
+      end
+    end
+    $display("COVER double_reset: second reset 2, 3 and 4 cycles after the first, its end at 24 phases of ring_clk each, at most %0.3f, %0.3f and %0.3f ns apart; fields first seen from R+%0d to R+%0d, bound R+%0d",
+             widest_phase_step(second_phases[0]), widest_phase_step(second_phases[1]), widest_phase_step(second_phases[2]),
+             fetch_seen_earliest, fetch_seen_latest, cycles_for(field_bound_ns()));
+    ring_write(3'b000);
+    run_traffic(200);
+    drain(2000);
+    check_all_credits_home();
+  endtask
+
+  // A new word is shifted in during a core reset and applied by an update on the rising ring_clk edge that lies
+  // update_edge cycles after the first one at or after the start of R. Some rounds first apply another word
+  // during the reset, which replaces the one the core held before. The fetch may carry the word held at the
+  // end of the reset or the new one, and the field that both give alike is checked against the fetch bound.
+  // The new word must be in use one more bound after the update, because the fetch may still be running then
+  // and the update's own bound counts from the end of that transfer.
+  task automatic update_after_reset_round(bit update_during, bit [1:0] during_word, bit [1:0] new_word, int update_edge,
+                                          real phase_ns, output real update_after_ns);
+    real exit_ns;
+    real update_ns;
+    real next_tick_ns;
+    bit [1:0] held_word;
+    longint exit_cycle;
+    drain(2000);
+    quiet_requests++;
+    rst_request = 1;
+    wait_cycles(2);
+    if (update_during) begin
+      ring_push_word({14'd0, during_word}, 0);
+      ring_push(0, 1, 0, 0);
+    end
+    ring_push_word({14'd0, new_word}, 0);
+    wait_ring_idle();
+    held_word = ring_fields[1:0];
+
+    wait_exit_phase(phase_ns, exit_ns);
+    exit_cycle = cycle + 2;
+    update_ns = exit_ns + ring_period_ns - ring_phase(exit_ns) + real'(update_edge) * ring_period_ns;
+    update_after_ns = update_ns - exit_ns;
+    next_tick_ns = ring_rise_ns + ring_period_ns / 2.0;
+    while (next_tick_ns <= $realtime) next_tick_ns += ring_period_ns;
+    repeat (int'($floor((update_ns - ring_period_ns / 2.0 - next_tick_ns) / ring_period_ns + 0.5))) ring_push(0, 0, 0, 0);
+    ring_push(0, 1, 0, 0);
+    plan_probes(held_word, new_word, cycles_for(update_ns - exit_ns + 2.0 * field_bound_ns()));
+    probe_channel = update_edge % 2;
+    probe_context = $sformatf("the reset ends %0.3f ns after a rising ring_clk edge, the update %0.3f ns after R starts, fields %b then %b",
+                              ring_phase(exit_ns), update_ns - exit_ns, held_word, new_word);
+    probe_armed = 1;
+    rst_request = 0;
+
+    ring_wait_sent();
+    if (ring_update_ns < update_ns - 0.01 || ring_update_ns > update_ns + 0.01)
+      fail($sformatf("bench: the update came at %0.3f ns, not %0.3f ns", ring_update_ns, update_ns));
+    finish_probes(exit_cycle);
+    quiet_requests--;
+    check_readback({1'b0, new_word});
+  endtask
+
+  // The rounds run in a cycle of four words that ends where it starts: 01 to 11, 11 to 01, 01 to 10 with 10
+  // also applied during the reset, and 10 to 01 with 01 applied during the reset
+  task automatic test_update_after_reset();
+    bit update_during [4] = '{0, 0, 1, 1};
+    bit [1:0] during_word [4] = '{2'b00, 2'b00, 2'b10, 2'b01};
+    bit [1:0] new_word [4] = '{2'b11, 2'b01, 2'b10, 2'b01};
+    real update_phases [4][$];
+    fetch_seen_earliest = 0;
+    fetch_seen_latest = -1;
+    drain(2000);
+    ring_write(3'b001);
+
+    // each update edge takes 16 phases, four of them in each word of the cycle
+    for (int round = 0; round < 64; round++) begin
+      int block;
+      int update_edge;
+      int variant;
+      real update_after_ns;
+      block = round / 16;
+      update_edge = round / 4 % 4;
+      variant = round % 4;
+      update_after_reset_round(update_during[variant], during_word[variant], new_word[variant], update_edge,
+                               real'(4 * block + (variant + update_edge + block) % 4) * ring_period_ns / 16.0,
+                               update_after_ns);
+      update_phases[update_edge].push_back(update_after_ns - real'(update_edge) * ring_period_ns);
+    end
+    $display("COVER update_after_reset: updates 0, 1, 2 and 3 ring_clk cycles into R, at 16 phases each, at most %0.3f, %0.3f, %0.3f and %0.3f ns apart; fields first seen from R+%0d to R+%0d, bound R+%0d",
+             widest_phase_step(update_phases[0]), widest_phase_step(update_phases[1]), widest_phase_step(update_phases[2]),
+             widest_phase_step(update_phases[3]), fetch_seen_earliest, fetch_seen_latest, cycles_for(field_bound_ns()));
+    ring_write(3'b000);
+    run_traffic(200);
+    drain(2000);
+    check_all_credits_home();
+  endtask
+
   task automatic test_reset_ring();
     run_traffic(100);
     for (int updates = 1; updates <= 2; updates++) begin
@@ -3425,6 +3791,8 @@ module cuesta_iq_tb;
         "reset_core": test_reset_core();
         "reset_ring": test_reset_ring();
         "reset_fetch": test_reset_fetch();
+        "double_reset": test_double_reset();
+        "update_after_reset": test_update_after_reset();
         "ring_reset_short": test_ring_reset_short();
         "bist": test_bist();
         "bist_repeat": test_bist_repeat();
