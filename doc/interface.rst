@@ -515,13 +515,24 @@ Written fields read back the values last applied. ``spec_disable`` and
 acknowledge that idles low at both ends. A transfer starts after every
 update, after the end of a ring reset (with the reset values) and after the
 end of a core reset, when the queue fetches the fields that the ring holds
-by then. A new field value takes effect in the core within about six
+by then. The queue asks for that fetch with a level that it holds until a
+transfer arrives, so core resets that come close together still end with
+one. A new field value takes effect in the core within about six
 ``ring_clk`` cycles plus four ``clk`` cycles of the update, and the fetch
 after a core reset completes within the same bound, counted from the first
 cycle out of reset. An update during a transfer is sent once that transfer
-ends, and the bound then counts from that end. The core drops a transfer
-that a core reset held up, so it never takes a field value that an update
-during the reset replaced.
+ends, and the bound then counts from that end.
+
+The ring starts a transfer on the first ``ring_clk`` edge after the update
+that needs it, or after the queue's fetch request has passed the ring's
+synchronizer, once no other transfer is running. The core drops a transfer
+that started before its reset ended, so it never takes a field value that
+an update during the reset replaced. Because the transfer's request crosses
+through a synchronizer, one that starts in the first ``clk`` cycle out of
+reset cannot always be told from an earlier one and can be dropped as
+well. A
+dropped transfer that is still running delays the fetch, and the bound then
+counts from its end.
 
 ``bist_start`` reaches the BIST controller through a two-flop synchronizer
 that a core reset does not clear, so a ``bist_start`` left at 1 starts

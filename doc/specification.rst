@@ -545,11 +545,19 @@ writable fields cross into ``clk`` by a four-phase request and acknowledge
 that idles low at both ends, and every reset ends with one transfer, so the
 two sides agree after a reset of either domain alone. The core's end of the
 handshake takes the ring's reset and keeps running through a core reset.
-The core flips a fetch token in the first cycle out of each core reset, and
-each transfer carries the token value that the ring had seen when it started
-the transfer. The core captures only a transfer that answers its current
-token, so one that the core reset held up is acknowledged and dropped, and
-the next one carries the fields that the ring held after the reset.
+When a core reset ends, the core raises a fetch request, a level that it
+holds until it takes a transfer, and the ring starts a transfer whenever the
+synchronized request is high and no transfer is running. A toggle would not
+do here, because two core resets less than a ``ring_clk`` period apart
+would flip it twice between two samples. The core takes only a transfer
+whose request it first sees in the fourth cycle out of reset or later. The
+request's first synchronizer flop may resolve a cycle late, so such a
+request was raised after the reset ended (by at least one ``clk`` cycle)
+and its fields include every update made during the reset. An earlier
+request is acknowledged and dropped, and the fetch request, still high,
+brings the next transfer. The request falls with the acknowledge of the
+transfer that the core takes, so the ring sees it low before the
+acknowledge returns low and sends no second transfer.
 
 A rise of ``bist_start`` flips a start toggle, which the BIST controller
 synchronizes and returns through a second synchronizer. BIST status crosses

@@ -75,9 +75,8 @@ module cuesta_iq
   logic transfer_request;
   logic transfer_spec_disable;
   logic transfer_fma_bind;
-  logic transfer_answer;
   logic transfer_acknowledge;
-  logic transfer_token;
+  logic fetch_request;
 
   // BIST
   logic       bist_start_toggle;
@@ -654,9 +653,8 @@ module cuesta_iq
     .transfer_request      (transfer_request),
     .transfer_spec_disable (transfer_spec_disable),
     .transfer_fma_bind     (transfer_fma_bind),
-    .transfer_answer       (transfer_answer),
     .transfer_acknowledge  (transfer_acknowledge),
-    .transfer_token        (transfer_token),
+    .fetch_request         (fetch_request),
     .bist_start_toggle     (bist_start_toggle),
     .bist_start_seen       (bist_start_seen),
     .bist_busy             (bist_active),
@@ -675,9 +673,8 @@ module cuesta_iq
     .transfer_request      (transfer_request),
     .transfer_spec_disable (transfer_spec_disable),
     .transfer_fma_bind     (transfer_fma_bind),
-    .transfer_answer       (transfer_answer),
     .transfer_acknowledge  (transfer_acknowledge),
-    .transfer_token        (transfer_token),
+    .fetch_request         (fetch_request),
     .spec_disable          (spec_disable),
     .fma_bind              (fma_bind),
     .transfer_active       (config_active)

@@ -1,10 +1,9 @@
 // Core side of the configuration transfer.
 // A request from the ring is synchronized on the free-running clock and
-// acknowledged, and its fields are captured if it answers the core's current
-// fetch token. The token flips in the first cycle out of each core reset, so
-// a transfer that the reset held up is acknowledged and dropped, and the ring
-// sends the fields it holds by then. The handshake itself takes the ring's
-// reset, so it keeps running through a core reset.
+// acknowledged. When a core reset ends, a fetch request asks the ring for the
+// fields it holds, and stays high until the core has taken a transfer. The
+// handshake itself takes the ring's reset, so it keeps running through a core
+// reset.
 module cuesta_iq_config (
   input  logic clk,
   input  logic gated_clk,
@@ -14,18 +13,17 @@ module cuesta_iq_config (
   input  logic transfer_request,
   input  logic transfer_spec_disable,
   input  logic transfer_fma_bind,
-  input  logic transfer_answer,
   output logic transfer_acknowledge,
-  output logic transfer_token,
+  output logic fetch_request,
 
   output logic spec_disable,
   output logic fma_bind,
   output logic transfer_active
 );
 
-  logic request_synced;
-  logic reset_seen;
-  logic capture;
+  logic       request_synced;
+  logic [2:0] out_of_reset;
+  logic       capture;
 
   // request from ring_clk
   cuesta_iq_sync2 u_request_sync (
@@ -47,22 +45,35 @@ module cuesta_iq_config (
     end
   end
 
-  // fetch token
-  always_ff @(posedge gated_clk) begin
-    reset_seen <= reset;
+  // cycles out of reset, on the free-running clock
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_of_reset <= '0;
+    end else begin
+      out_of_reset <= {out_of_reset[1:0], 1'b1};
+    end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (handshake_reset) begin
-      transfer_token <= 1'b0;
-    end else if (reset_seen && !reset) begin
-      transfer_token <= !transfer_token;
+  // fetch request
+  // A level rather than a toggle, so that core resets closer together than a
+  // ring_clk period still leave it high until a transfer is taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_request <= 1'b0;
+    end else if (!out_of_reset[0]) begin
+      fetch_request <= 1'b1;
+    end else if (capture) begin
+      fetch_request <= 1'b0;
     end
   end
 
   // fields, held stable by the ring while its request is high
-  assign capture = request_synced & !transfer_acknowledge & !reset_seen
-                 & (transfer_answer == transfer_token);
+  // A request first seen in the fourth cycle out of reset or later was raised
+  // after the reset ended, even if its first synchronizer flop resolved late,
+  // so its fields include every update made during the reset. One seen
+  // earlier may have been raised before the end, so it is acknowledged and
+  // dropped, and the fetch request brings another.
+  assign capture = request_synced & !transfer_acknowledge & out_of_reset[2];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

@@ -2,8 +2,8 @@
 // A 16-bit shift register moves one bit per ring_shift cycle, and ring_update
 // applies the writable fields and loads the BIST status for the next shifts.
 // The applied fields reach the core by a four-phase request and acknowledge,
-// sent after every update, after the ring reset and whenever the core's fetch
-// token changes. A rise of bist_start flips a toggle that the BIST controller
+// sent after every update, after the ring reset and while the core's fetch
+// request is high. A rise of bist_start flips a toggle that the BIST controller
 // synchronizes and returns, and the status hides the last result until then.
 module cuesta_iq_ring
   import cuesta_iq_pkg::*;
@@ -18,9 +18,8 @@ module cuesta_iq_ring
   output logic       transfer_request,
   output logic       transfer_spec_disable,
   output logic       transfer_fma_bind,
-  output logic       transfer_answer,
   input  logic       transfer_acknowledge,
-  input  logic       transfer_token,
+  input  logic       fetch_request,
 
   output logic       bist_start_toggle,
   input  logic       bist_start_seen,
@@ -46,9 +45,7 @@ module cuesta_iq_ring
   logic                 done_synced;
   logic                 refused_synced;
   logic                 acknowledge_synced;
-  logic                 token_synced;
-  logic                 token_seen;
-  logic                 fetch_asked;
+  logic                 fetch_synced;
   logic                 pending;
   logic                 start_transfer;
   logic [RING_BITS-1:RING_BIST_DONE] status;
@@ -82,11 +79,11 @@ module cuesta_iq_ring
     .data_out (acknowledge_synced)
   );
 
-  cuesta_iq_sync2 u_token_sync (
+  cuesta_iq_sync2 u_fetch_sync (
     .clk      (ring_clk),
     .reset    (reset),
-    .data_in  (transfer_token),
-    .data_out (token_synced)
+    .data_in  (fetch_request),
+    .data_out (fetch_synced)
   );
 
   cuesta_iq_sync2 u_seen_sync (
@@ -167,24 +164,15 @@ module cuesta_iq_ring
   // transfer to the core
   // pending is set by reset, so every ring reset ends with one transfer of the
   // reset values. An update during a transfer leaves pending set, and its
-  // fields follow once the acknowledge has returned low. The core flips its
-  // token at the end of each core reset and takes only a transfer that
-  // answers the current token, so it never takes fields held up by its reset.
-  always_ff @(posedge ring_clk) begin
-    if (reset) begin
-      token_seen <= 1'b0;
-    end else begin
-      token_seen <= token_synced;
-    end
-  end
-
-  assign fetch_asked = token_synced ^ token_seen;
-  assign start_transfer = pending & !transfer_request & !acknowledge_synced;
+  // fields follow once the acknowledge has returned low. The core's fetch
+  // request is a level that falls with the acknowledge of the transfer it
+  // takes, so it has fallen here before that acknowledge does.
+  assign start_transfer = (pending | fetch_synced) & !transfer_request & !acknowledge_synced;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       pending <= 1'b1;
-    end else if (apply | fetch_asked) begin
+    end else if (apply) begin
       pending <= 1'b1;
     end else if (start_transfer) begin
       pending <= 1'b0;
@@ -206,11 +194,9 @@ module cuesta_iq_ring
     if (reset) begin
       transfer_spec_disable <= 1'b0;
       transfer_fma_bind <= 1'b0;
-      transfer_answer <= 1'b0;
     end else if (start_transfer) begin
       transfer_spec_disable <= spec_disable;
       transfer_fma_bind <= fma_bind;
-      transfer_answer <= token_synced;
     end
   end
 
