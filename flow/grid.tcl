@@ -9,6 +9,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Keep-out
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box getDX] == [$box getDY]} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign $keepout kxl kyl kxh kyh
+
+# M5 strap offset
+# A strap pair on the keep-out's west or east edge is cut there and ends in
+# via stacks at its corners, beside the ring. With the old fixed offset a
+# pair lay 0.2 um inside each edge, and run 031's detailed router left most
+# of its violations there. The pairs now sit midway between the two edges'
+# positions within the strap pitch, on the M5 track grid.
+set m5_pitch 5.4
+set m5_pair [expr {2 * 0.12 + 0.072}]
+set core_xl [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set west_phase [expr {fmod([ord::dbu_to_microns $kxl] - $core_xl, $m5_pitch)}]
+set east_phase [expr {fmod([ord::dbu_to_microns $kxh] - $core_xl, $m5_pitch)}]
+set arc [expr {fmod($east_phase - $west_phase + $m5_pitch, $m5_pitch)}]
+if {$arc > $m5_pitch / 2.0} {
+  set centre [expr {$west_phase + $arc / 2.0}]
+} else {
+  set centre [expr {$east_phase + ($m5_pitch - $arc) / 2.0}]
+}
+set m5_offset [expr {fmod($centre - $m5_pair / 2.0 + $m5_pitch, $m5_pitch)}]
+set m5_offset [expr {0.3 + 0.048 * round(($m5_offset - 0.3) / 0.048)}]
+puts [format "M5 strap offset %.3f um" $m5_offset]
+
 # Core grid
 # Rails on M1 and M2, straps on M5 and M6 that stop at the keep-out, thin
 # straps on M7 that leave it most of its tracks for signals, and wide M8 and
@@ -16,7 +47,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.5 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
@@ -64,14 +95,6 @@ add_pdn_connect -grid payload -layers {M4 M5}
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set room [ord::microns_to_dbu 1.0]
-set keepout {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box getDX] == [$box getDY]} {
-    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-lassign $keepout kxl kyl kxh kyh
 set band {}
 foreach layer {M5 M6} {
   lappend band [odb::dbObstruction_create $block [$tech findLayer $layer] \
