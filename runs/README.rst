@@ -331,6 +331,16 @@ them.
      - 657 (router); 31 LVS shorts; 10 markers in the sampled DRC
      - 114,105 placed
      - 13,121.1 synthesized
+   * - 032
+     - f9e4a0e (flow of 9be7095), the held fetch request; straps off the keep-out's edges, thirty overflow iterations on the repaired routes, sixteen routing passes
+     - ``make cts`` on the synthesized netlist, the repaired routes in a scratch folder, then detailed routing, final database, GDS, views; ``signoff run --record`` and the own checks
+     - -30.6 (placement), -132.4 (tree), -311.3 (global route), -451.1 (repaired), -559.3 (extracted, SS), -183.8 (extracted, TT)
+     - -1.5 (placement), -40.0 (tree), -175.0 (global route), -218.4 (repaired), -411.5 (extracted, SS)
+     - -17.0 at FF (tree), -21.7 at FF (global route), -64.6 (repaired), -68.9 at FF (extracted)
+     - 436 (ten iterations), 141 after repair (thirty)
+     - 47 (router, 132 after ten passes); 1 LVS short; no judged violation in the sampled DRC
+     - 114,012 placed
+     - 13,121.0 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -341,5 +351,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``.
 Pictures are in ``images/``.

@@ -8,22 +8,16 @@ an integer-vector port. It is one flat level, `cuesta_iq`, in ASAP7 at
 850 MHz (1.176 ns), with 40 entries in four physical groups, about 114,000
 placed standard cells and eight 64 x 64 payload macros.
 
-![placed layout](runs/images/place_031.png)
+![placed layout](runs/images/place_032.png)
 
-**Status: not signed off.** Run 031 (RTL of 3999949, flow of c072b4e) is
-the last routed database, recorded in `runs/031_ring_fixes.rst` with
-sign-off excerpts in `runs/031_signoff.txt`. It lays out the RTL that mends
-three defects where the configuration ring crosses into `clk`: a status read
-just after a repeat BIST start reported the previous run as finished without
-a fault, the core ran for about 30 cycles after a core reset with fields that
-an update during the reset had replaced, and a ring reset pulse that no
-`ring_clk` edge saw could start BIST or set `bist_refused`. `signoff run
---record` on that build ended SIGNOFF FAIL: drc and clocks failed on items
-that had passed in run 030 (now listed in `signoff/pending`), record failed
-on its stale row (removed, with `runs/signoff.csv` renewed from this run),
-and routing, lvs, slack, electrical and goals are open. Release 1.0 (tag
-`v1.0` on ab4c965) is run 030, built before the three defects were mended,
-and it is not signed off either.
+**Status: not signed off.** Run 032 (RTL of f9e4a0e, flow of 9be7095) is
+the last routed database, recorded in `runs/032_fetch_request.rst` with
+sign-off excerpts in `runs/032_signoff.txt`. `signoff run --record` on that
+build ended SIGNOFF FAIL: drc failed only on its stale pending row (now
+removed), and routing, lvs, slack, clocks, electrical and goals are open,
+each listed in `signoff/pending`. Release 1.0 (tag `v1.0` on ab4c965) is
+run 030, whose RTL predates the mended configuration ring, fetch and BIST
+crossings, and it is not signed off either.
 
 The array is built from four groups of ten entries, each a column of the
 die. Every entry owns a row of the older entries of its port and forms its
@@ -36,88 +30,82 @@ six cycles after it arrives, the statement of work's limit (specification,
 section "Pipeline"), and each group loads its own copy of the prepare
 registers' valid bits, port and source tags and of the mask cancel.
 
-Run 031 used run 030's flow unchanged, so what moved came from the new
-netlist's placement. Against run 030, setup at SS went from -377.5 to
--392.4 ps and hold at FF from -37.8 to -36.9 ps, the global routes'
-overflow after repair from 240 to 394, and the detailed router left 657
-violations against 143, all at the keep-out's corners, now at its
-north-east corner as well as the two southern ones. signoff's LVS traces 31
-shorts there, VDD and VSS among the shorted nets, and its sampled DRC finds
-10 markers at the south-east corner. The routes also break the port-register
-skew (72.4 ps at SS against 58.8) and the clock slew at TT on 11 pins. The
-timing models now match the block's own timing on all 1,138 arcs. The
-post-route ECO's detailed route still does not fit in memory, so the final
-database is the routed one. The die is 34,740 um2 at the specification's
-46% starting utilization, over the 33,000 um2 limit (listed in
-`signoff/pending`).
+Run 032 moved the M5 straps off the keep-out's edges and gave the repaired
+global routes thirty overflow iterations, which sent the nets that had
+crossed the keep-out round its ends (overflow 463 to 141). The detailed
+router then left 47 violations after sixteen passes (132 after ten, against
+143 in run 030 and 657 in run 031), signoff's sampled DRC finds no judged
+violation and LVS one short between two signal nets. The detours came after
+repair had sized those nets, so setup at SS fell to -559.3 ps, hold at FF
+to -68.9 ps and 3,713 pins break the slew limit, all worse than run 030;
+the port-register skew (85.8 ps at SS) and the clock slew at TT on 4 pins
+also fail. The post-route ECO's detailed route still does not fit in
+memory, so the final database is the routed one. The die is 34,740 um2 at
+the specification's 46% starting utilization, over the 33,000 um2 limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -392.4 ps with extracted wires on the routed database without the ECO (2,647 endpoints, TNS -314 ns), -25.6 ps at TT; -33.0 ps placed, -125.9 ps after the clock tree, -334.1 ps on the global routes and -352.5 ps after repair on them (run 031); run 030: -29.0, -104.0, -316.8, -275.9 and -377.5 ps | 031 (3999949, c072b4e), signoff slack |
-| hold at FF | WNS >= 0 | -36.9 ps at FF (125 endpoints, worst on the dispatch inputs), -36.0 ps at TT and -39.2 ps at SS with extracted wires, worst at SS on the history's held tags; -17.4 ps after the clock tree with 1,463 hold cells and 16 pins left short, mostly the history's held tags (run 031); run 030: -37.8 ps at FF | 031 (3999949, c072b4e), signoff slack |
-| full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of 3999949 (signoff bench) |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 031's synthesized netlist | bench `chains` on the RTL of 3999949, signoff gatesim (run 031) |
-| latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of 3999949 (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 6.8% in the final database (8,218 of 120,239), 7.2% placed | 031 (3999949, c072b4e), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.28% (10,572 of 10,757, 232 gates) in the final netlist | 031 (3999949, c072b4e), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -11.4 to +15.7 ps of the mean at SS and -7.1 to +22.3 ps at FF after the clock tree, 889 port registers, none outside 30 ps; on the routed database signoff clocks finds 72.4 ps at SS (28 registers over 58.8 ps) and 59.4 ps at TT (6), a listed miss | 031 (3999949, c072b4e), `flow/cts.tcl` report, signoff clocks |
-| clock skew across the loop's registers | 20 ps (timing budget) | 28.5 ps at SS and 20.7 ps at FF over 2,084 registers in the final database, the same 28.5 ps at SS after the clock tree (run 031; run 030: 22.7 ps) | 031 (3999949, c072b4e), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 (3999949); 028 to 030: 34,653 um2 |
-| utilization at the floorplan | 46% | 45.96% | 031 (3999949), `scripts/check_floorplan.tcl` |
-| die aspect | 1.6:1 | 1.599:1 | 031 (3999949), `scripts/check_floorplan.tcl` |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 031's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped | 031 (3999949, c072b4e), `scripts/check_floorplan.tcl` |
-| instances | about 50,000 planned, 100,000 ceiling | 104,524 synthesized, 114,105 placed and 120,239 in the final database (run 031), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 031 (3999949), signoff size, `scripts/cell_mix.tcl` |
-| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 031 (3999949, c072b4e), `make scan-shift` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 12.5%, `quarter_mix` 49.4% (the fixed-rate `quarter` 50.9%) at SS, and 6.2%, 45.7% (47.4%) at TT, on the final netlist with its extracted SPEF; full load 25.5 mW at SS; quarter_mix is a listed miss | 031 (3999949, c072b4e), `make power-ratios` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 031 (3999949, c072b4e), `make four-state` |
-| static IR drop | 2.4% at full load | 1.38% on VDD and 1.58% on VSS (signoff ir passes), with the feed points of the current die's bumps | 031 (3999949, c072b4e), signoff ir |
-| routing, DRC, LVS | clean | 657 router violations after ten optimization passes (global routes: 394 overflow after repair), signoff routing 3 of 33 items, 10 markers in 4 rules in the sampled DRC (72 of 360 windows), LVS 31 shorts with VDD and VSS among the shorted nets, all at the keep-out's corners; run 030: 143, none and 14 | 031 (3999949, c072b4e) |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -559.3 ps with extracted wires on the routed database without the ECO (3,197 endpoints, TNS -411.5 ns), -183.8 ps at TT; -30.6 ps placed, -132.4 ps after the clock tree, -311.3 ps on the first global routes and -451.1 ps on the repaired routes after thirty overflow iterations (run 032); run 030: -377.5 ps, run 031: -392.4 ps | 032 (f9e4a0e, 9be7095), signoff slack |
+| hold at FF | WNS >= 0 | -68.9 ps at FF (216 endpoints), -63.1 ps at TT and -57.6 ps at SS with extracted wires, worst into the issue register's segment tags; -17.0 ps after the clock tree with 1,508 hold cells (run 032); run 030: -37.8 ps at FF | 032 (f9e4a0e, 9be7095), signoff slack |
+| full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of f9e4a0e (signoff bench) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 032's synthesized netlist | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 032) |
+| latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of f9e4a0e (model comparison and the exact-cycle checks) |
+| SLVT share of instances | 25% at most | 6.9% in the final database (8,280 of 120,121), 7.3% placed | 032 (f9e4a0e, 9be7095), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 032 (f9e4a0e, 9be7095), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -13.3 to +14.0 ps of the mean at SS and -6.9 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps; on the routed database signoff clocks finds 85.8 ps at SS (96 registers over 58.8 ps), 76.6 ps at TT and 72.6 ps at FF, a listed miss | 032 (f9e4a0e, 9be7095), `flow/cts.tcl` report, signoff clocks |
+| clock skew across the loop's registers | 20 ps (timing budget) | 28.0 ps at SS and 19.4 ps at FF over 2,084 registers in the final database, 27.6 ps at SS after the clock tree (run 030: 22.7 ps, run 031: 28.5 ps) | 032 (f9e4a0e, 9be7095), `scripts/clock_skew.tcl` |
+| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 and 032 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
+| utilization at the floorplan | 46% | 45.96% | 032 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| die aspect | 1.6:1 | 1.599:1 | 032 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 032's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 42 shorts of nine nets with the blockage, up to 2 um inside its west and east edges | 032 (f9e4a0e, 9be7095), `scripts/check_floorplan.tcl`, route_drc.rpt |
+| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 120,121 in the final database (run 032), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 032 (f9e4a0e), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 032 (f9e4a0e, 9be7095), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 11.9%, `quarter_mix` 49.1% (the fixed-rate `quarter` 50.7%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 032 (f9e4a0e, 9be7095), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 032 (f9e4a0e, 9be7095), `make four-state` |
+| static IR drop | 2.4% at full load | 1.34% on VDD and 1.48% on VSS (signoff ir passes), with the feed points of the current die's bumps | 032 (f9e4a0e, 9be7095), signoff ir |
+| routing, DRC, LVS | clean | 47 router violations after sixteen optimization passes (132 after ten; repaired global routes: 141 overflow after thirty iterations), signoff routing 3 of 11 items, no judged violation in the sampled DRC (72 of 360 windows), LVS 1 short between two signal nets; run 030: 143, none and 14; run 031: 657, 10 markers and 31 | 032 (f9e4a0e, 9be7095) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
-design, bench, coverage (745 of 745 lines and 261 of 261 branches) and
-mutant checks (26 of the 30 mutants of the whole design caught, 16 of the
-20 on control), all on the RTL of 3999949. In run 031, signoff's size,
+design, bench, coverage (743 of 743 lines and 262 of 262 branches) and
+mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
+20 on control, one more proved equivalent), all on the RTL of f9e4a0e. In run 032, signoff's size,
 structure, placement, equiv, grid, rtl, gatesim, power, macros, crossings,
 parasitics, corners, ir, sdc, constrained and exceptions checks passed on
 the final database, GDS and synthesized netlist, and the project's scan
-shift, four-state, memory BIST, clock-gating, SLVT, floorplan and timing
-model checks passed on the final netlist, database and views. The
-survivors of the mutant check change power, timing within a bound, or
-nothing: 1 (the ring's `token_seen` stuck at 0) makes the ring ask for a
-fetch in every cycle while the core's token is 1, which repeats transfers
-of unchanged fields and can delay an update by one handshake, within the
-interface's bound; 15 (a stuck bit 1 of the credit count in a compare
-against 7, which reads only bits 3 to 5) is equivalent; 19 and 92 hold the
-root clock gate open while the queue is idle (19 as its unregistered enable
-term stuck at 1); 27 keeps a group's broadcast isolation open by reading
-one entry as waiting; 105 inverts a group's valid term in that isolation's
-enable, whose other terms (an entry waiting, an allocation coming, the
-32-cycle hold) kept the group awake whenever an entry could take a wake in
-every bench run (seen in the runs, not proved); 97 and 106 hold an entry's
-live bit, which only keeps ready-bit gates open. signoff's design check
+shift, four-state, memory BIST, clock-gating, SLVT and floorplan checks
+passed on the final netlist and database; the timing models miss 2 arcs at
+SS and 3 at TT and FF (listed in `signoff/pending`). The
+survivors of the mutant check change power or nothing: 15 (a stuck bit 1 of
+the credit count in a compare against 7, which reads only bits 3 to 5) is
+equivalent; 18 and 91 hold the root clock gate open while the queue is idle
+(18 as its dispatch term stuck at 1, 91 as the array's busy term); 27 keeps
+a group's broadcast isolation open by reading one entry as waiting; 105
+inverts a group's valid term in that isolation's enable, whose other terms
+(an entry waiting, an allocation coming, the 32-cycle hold) kept the group
+awake whenever an entry could take a wake in every bench run (seen in the
+runs, not proved); 96 and 106 hold an entry's live bit, which only keeps
+ready-bit gates open. signoff's design check
 keeps the bench from looking inside the design, so these stand as listed
 survivors. What is open is listed in `signoff/pending`, each row with its
 figure and cause.
 
-Next steps, from run 031. The routing violations, LVS shorts and DRC
-markers lie at the keep-out's corners, where the nets that detour round it
-turn; the global routes' overflow (394 after repair) gathers there and
-under the macro band's logic, and it moves with the placement (240 in run
-030 on the same flow). The corners need room that the router can use, for
-example a partial placement blockage that rises towards them. The ECO's
-detailed route must fit in memory, so that repair on the extracted routes
-(slew, capacitance, hold, port skew) reaches a database. The clock tree
-balances at SS with padding cells, so a leaf whose delay is mostly wire
-lands late at FF, where cell delay halves and wire delay does not: the
-far-pin buffers should find such leaves by wire delay, not by slew alone.
-For setup (-392.4 ps at SS), the failing classes on run 028's global routes
-start at the history's and the ports' cancel registers (the write cycle's
-match against the two newest history cycles, about 590 endpoints), at the
-loop's tail into the port schedules and the history (about 400), and at
-the free list's awake flops and one-hot picks (about 390); run 031's worst
-path runs from the history's cancel mask into an entry's exposed flop.
+Next steps, from run 032. Repair must see the detoured routes: with thirty
+overflow iterations on the first global route as well, the repair on those
+routes would size the nets that now run round the keep-out, and the
+repaired netlist would then be routed again (about 35 minutes more). The
+router's last 47 violations are via stacks and stubs inside the keep-out's
+edges and one short; the ECO's detailed route must fit in memory, so that
+repair on the extracted routes (slew, capacitance, hold, port skew) and
+these reroutes reach a database. The clock tree balances at SS with padding
+cells, so a leaf whose delay is mostly wire lands late at FF: the far-pin
+buffers should find such leaves by wire delay, not by slew alone. For
+setup, the failing classes on run 028's global routes start at the
+history's and the ports' cancel registers, at the loop's tail into the
+port schedules and the history, and at the free list's awake flops and
+one-hot picks; run 032's worst path runs from a port schedule's guard into
+the history's held tags through two drivers of detoured wires.
 
 Known weaknesses:
 
@@ -136,7 +124,7 @@ Known weaknesses:
 - The ECO's detailed route runs out of memory on this machine (run 028b
   with the timing graph beside it at 48.9 GB, run 029 alone at 48.6 GB
   with 14 threads and 47.6 GB with 8), so the stage is off by default and
-  its repairs never reached a database; runs 030 and 031 were not tried
+  its repairs never reached a database; runs 030 to 032 were not tried
   with it. The cause of the growth was not
   found.
 - The spread after placement holds the keep-out's ring at 40% (run 030),
@@ -152,16 +140,18 @@ Known weaknesses:
 
 **RTL freeze** of the revised design is declared at commit 9ca681c. A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit. Five such changes have landed since: 7176193 registers
+named in its commit. Six such changes have landed since: 7176193 registers
 the root clock gate's enable, for run 019's worst endpoint after the clock
 tree, the producer table (480fd70 and 3f2223a), for the allocation
 compare that was the worst path of runs 020 and 021, and the two-cycle
 allocation (bdb50af), for run 024's failing endpoints on the global routes,
 nearly all allocation writes about 22 cells deep, and the groups' copies of
 the prepare fields and the mask cancel (17a8699), for run 027's two largest
-failing classes on the global routes, and the mended ring and BIST crossings
+failing classes on the global routes, the mended ring and BIST crossings
 (3999949), for three failing cases of the configuration ring and the memory
-BIST (the bench's `bist_repeat`, `reset_fetch` and `ring_reset_short`).
+BIST (the bench's `bist_repeat`, `reset_fetch` and `ring_reset_short`), and
+the held fetch request after a core reset (f9e4a0e), for two failing cases
+of that fetch (the bench's `double_reset` and `update_after_reset`).
 
 This is one flat level, so signoff's flat timing across a hierarchy does not
 apply.
@@ -177,8 +167,9 @@ commits after the tag change only the records, the notes,
 `signoff/pending` (the two stale rows removed, figures renewed), the
 generated pin-order file of the west edge and one comment in
 `flow/place.tcl` (a miscounted figure), up to b3cd605. The RTL of the tag
-has the three ring and BIST defects that 3999949 mends (run 031), and no
-release has been tagged since.
+has the three ring and BIST defects that 3999949 mends (run 031) and the
+two fetch defects that f9e4a0e mends (run 032), and no release has been
+tagged since.
 
 ## Tools
 
@@ -208,7 +199,7 @@ took 12 minutes on a877544 (16 minutes on 58cd265).
 | `make synth` | `build/cuesta_iq/synth.v` |
 | `make floorplan`, `grid`, `scan` | floorplan, power grid and scan flops, each a saved database |
 | `make place` | `build/cuesta_iq/placed.odb`, timing and summary reports, a picture |
-| `make stitch`, `cts`, `route` | scan chains and their list, the balanced clock tree with its hold and setup repair, global routing, repair on the global routes and a second global route, detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 10 by default) |
+| `make stitch`, `cts`, `route` | scan chains and their list, the balanced clock tree with its hold and setup repair, global routing, repair on the global routes and a second global route, detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 16 by default) |
 | `make eco` | `eco.odb`, which `final` and the views read; by default the routed database unchanged, since the ECO's route runs out of memory, and with `ECO=1` hold, slew and capacitance repair on the extracted routes, rerouting what it touched |
 | `make final views` | `final.odb`, `final.gds` and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
 | `make signoff` | the release: every result from a clean checkout, the whole sign-off, then the own checks |
