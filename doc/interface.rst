@@ -530,9 +530,8 @@ that started before its reset ended, so it never takes a field value that
 an update during the reset replaced. Because the transfer's request crosses
 through a synchronizer, one that starts in the first ``clk`` cycle out of
 reset cannot always be told from an earlier one and can be dropped as
-well. A
-dropped transfer that is still running delays the fetch, and the bound then
-counts from its end.
+well. The fetch still completes within the bound counted from the first
+cycle out of reset.
 
 ``bist_start`` reaches the BIST controller through a two-flop synchronizer
 that a core reset does not clear, so a ``bist_start`` left at 1 starts

@@ -40,9 +40,8 @@ $(FLOW_BUILD)/global_repaired.odb: $(FLOW_BUILD)/global_route.odb flow/route_rep
 # at its own, whatever THREADS the other stages take.
 ROUTE_THREADS := 14
 # Last detailed-routing iteration (the router's own default is 64)
-# Runs 030 and 031 still lost a fifth of their violations in the tenth pass
-# (158 to 143, 807 to 657), all at the keep-out's corners, and a late pass
-# takes three to ten minutes, so the router runs six passes more.
+# Sixteen passes: the last violations, at the keep-out's corners, still fall
+# after the tenth, and a late pass takes three to ten minutes.
 ROUTE_ITERATIONS ?= 16
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLOW_SETUP)
 	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \

@@ -20,11 +20,9 @@ foreach blockage [$block getBlockages] {
 lassign $keepout kxl kyl kxh kyh
 
 # M5 strap offset
-# A strap pair on the keep-out's west or east edge is cut there and ends in
-# via stacks at its corners, beside the ring. With the old fixed offset a
-# pair lay 0.2 um inside each edge, and run 031's detailed router left most
-# of its violations there. The pairs now sit midway between the two edges'
-# positions within the strap pitch, on the M5 track grid.
+# The strap pairs sit midway between the keep-out's west and east edges
+# within the strap pitch, on the M5 track grid, so that no pair is cut on
+# an edge and ends in via stacks there, beside the ring.
 set m5_pitch 5.4
 set m5_pair [expr {2 * 0.12 + 0.072}]
 set core_xl [ord::dbu_to_microns [[$block getCoreArea] xMin]]

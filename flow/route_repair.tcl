@@ -22,11 +22,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Overflow iterations
-# With ten, run 032's repaired routes still overflowed by 463, 145 of it in
-# gcells inside the keep-out, where no horizontal layer has a track: 2-pin
-# nets between group 1's cells west and east of it ran straight across
-# rather than round its ends. Thirty took the overflow to 141, for 28 more
-# minutes of routing.
+# The routes are planned again with thirty overflow iterations, so that
+# nets between cells west and east of the keep-out go round its ends rather
+# than across it, where no horizontal layer has a track.
 set_global_routing_layer_adjustment M2-M7 0.25
 file delete $reports/congestion_repair.rpt
 global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
