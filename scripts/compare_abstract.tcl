@@ -96,38 +96,42 @@ set_clock_latency -source 0 [all_clocks]
 # Each arc is the worst margin over the port's endpoints on one clock edge,
 # data delay less clock latency plus the register's own setup, or latency
 # less data delay plus hold. write_timing_model counts the same quantities.
-# One search a port serves both data edges and both sides, and the data's
-# edge at the port is read from the first point's tag.
+# Each data edge and each side is a search of its own, since a port with a
+# wide fan-out can fill one shared list of worst paths with a single edge
+# and side. A search frees the paths of the one before, so each list is
+# read before the next search. The data's edge at the port is read from the
+# first point's tag.
 proc input_margins {} {
   set found [dict create]
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 50 -endpoint_path_count 4 \
-                   -unique_edges_to_endpoint] {
-      if {[$end target_clk_edge] eq "NULL" || [$end check_role] ni {setup hold recovery removal}} {
-        continue
-      }
-      set first [lindex [get_property $end points] 0]
-      if {![regexp {^\S+ \S+ ([v^])(min|max) } [$first tag] -> mark side]} {
-        error "cannot read the tag '[$first tag]' of the path from $name"
-      }
-      set data [expr {$mark eq "^" ? "rise" : "fall"}]
-      set start [get_property $first arrival]
-      set delay [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
-      set latency [sta::time_sta_ui [$end target_clk_delay]]
-      set check_margin [sta::time_sta_ui [$end margin]]
-      if {$side eq "max"} {
-        set check setup
-        set margin [expr {$delay - $latency + $check_margin}]
-      } else {
-        set check hold
-        set margin [expr {$latency - $delay + $check_margin}]
-      }
-      set clock [get_name [$end target_clk]]
-      set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
-      set key [list $name $clock $edge $check $data]
-      if {![dict exists $found $key] || $margin > [dict get $found $key]} {
-        dict set found $key $margin
+    foreach {from path_side} {-rise_from max -rise_from min -fall_from max -fall_from min} {
+      foreach end [find_timing_paths $from $port -path_delay $path_side -group_path_count 50 -endpoint_path_count 1] {
+        if {[$end target_clk_edge] eq "NULL" || [$end check_role] ni {setup hold recovery removal}} {
+          continue
+        }
+        set first [lindex [get_property $end points] 0]
+        if {![regexp {^\S+ \S+ ([v^])(min|max) } [$first tag] -> mark side]} {
+          error "cannot read the tag '[$first tag]' of the path from $name"
+        }
+        set data [expr {$mark eq "^" ? "rise" : "fall"}]
+        set start [get_property $first arrival]
+        set delay [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set check_margin [sta::time_sta_ui [$end margin]]
+        if {$side eq "max"} {
+          set check setup
+          set margin [expr {$delay - $latency + $check_margin}]
+        } else {
+          set check hold
+          set margin [expr {$latency - $delay + $check_margin}]
+        }
+        set clock [get_name [$end target_clk]]
+        set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+        set key [list $name $clock $edge $check $data]
+        if {![dict exists $found $key] || $margin > [dict get $found $key]} {
+          dict set found $key $margin
+        }
       }
     }
   }
