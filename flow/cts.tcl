@@ -103,6 +103,105 @@ foreach inst [$block getInsts] {
   incr builder_delays
 }
 
+# Clock wires across the payload macros
+# The builder places a buffer at its branch point, and a branch point that
+# falls on a macro is legalized to the macro's far side, so that the
+# buffer's whole net crosses the macro to reach loads that all lie on the
+# near side. Over the macros a clock net has M5 to M7 only, under the macro
+# band's dense signals, and the global router sent such a leaf of an issue
+# register clock 110 um round (run 032), which put its four registers
+# 86 ps late at SS. A tree buffer whose loads' centre it can reach only
+# across a macro, whichever way the wire bends, moves to that centre, unless
+# the centre itself lies on a macro. Its own input wire then crosses the
+# macro once, on a net with a single load from this buffer, instead of the
+# leaf crossing it to each register.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box xl yl xh yh
+    if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a horizontal (or vertical) wire crosses a macro
+proc wire_on_macro {axis along from to} {
+  set low [expr {min($from, $to)}]
+  set high [expr {max($from, $to)}]
+  foreach box $::macro_boxes {
+    lassign $box xl yl xh yh
+    if {$axis eq "x" && $along > $yl && $along < $yh && $high > $xl && $low < $xh} {
+      return 1
+    }
+    if {$axis eq "y" && $along > $xl && $along < $xh && $high > $yl && $low < $yh} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crosses_macro {x1 y1 x2 y2} {
+  set first [expr {[wire_on_macro x $y1 $x1 $x2] || [wire_on_macro y $x2 $y1 $y2]}]
+  set second [expr {[wire_on_macro y $x1 $y1 $y2] || [wire_on_macro x $y2 $x1 $x2]}]
+  return [expr {$first && $second}]
+}
+
+set macro_moved {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {$driver eq "" || $loads == 0 || $block_load || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[on_macro $centre_x $centre_y] || ![crosses_macro $x $y $centre_x $centre_y]} {
+      continue
+    }
+    $driver setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    lappend macro_moved [list [$driver getName] [$net getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+    incr moves
+  }
+  puts "macro pass $pass: $moves tree buffers moved to their loads across a macro"
+  if {$moves == 0} {
+    break
+  }
+}
+
 # Clock wires across the keep-out
 # The keep-out blocks M2 to M6, and clock wires route on M4 to M7, so a
 # clock net whose driver and a load lie on opposite sides of the keep-out,
@@ -659,6 +758,10 @@ puts $report [format "hold WNS at FF   %s" [sta::format_time [sta::worst_slack_c
 puts $report [format "hold TNS at FF   %s" [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 puts $report ""
 puts $report "clock tree         $tree_buffers buffers, $pad_added of them padding, $far_buffers beside far clock pins and $near_buffers for the rest of their leaves ($builder_delays builder delay buffers removed)"
+puts $report "macros             [llength $macro_moved] moves of tree buffers to their loads across a payload macro"
+foreach row $macro_moved {
+  puts $report [format "    moved: %s (net %s) from (%.1f, %.1f) to (%.1f, %.1f) um" {*}$row]
+}
 puts $report "keep-out           [llength $keepout_moved] moves of tree buffers out of the keep-out's band, [llength $keepout_left] clock nets still across it after legalization"
 foreach row $keepout_moved {
   puts $report [format "    moved: %s (net %s), along %s" {*}$row]

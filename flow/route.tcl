@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 
 # Global route
 # The router finds the clock nets from the constraints' clocks, so those
-# come first. Overflow iterations take two to four minutes each at this
-# size, and ten more gained little in run 012 (16,308 left after twenty,
-# nearly all in one column, against 18,743 after ten in run 011), so after
-# ten the routes are kept with whatever overflow is left.
+# come first. Thirty overflow iterations are needed before the nets that
+# join cells west and east of the keep-out stop running straight across it,
+# where no horizontal layer has a track, and go round its ends. The repair
+# in route_repair.tcl sizes and buffers nets on these routes, so they must
+# already be the detoured ones; its own second route has the same settings.
 if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc flow/sdc/func.sdc
@@ -44,7 +45,7 @@ if {$step eq "global"} {
   # -694.7 ps on run 017's tree for the same overflow.
   pin_access
   file delete $reports/congestion.rpt
-  global_route -congestion_iterations 10 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
+  global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose
   write_db $build/global_route.odb
   set congested 0
