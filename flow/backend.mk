@@ -33,7 +33,8 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETU
 
 # Repair on the global routes, which then are planned again
 $(FLOW_BUILD)/global_repaired.odb: $(FLOW_BUILD)/global_route.odb flow/route_repair.tcl $(FLOW_SETUP)
-	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/route_repair.tcl > $(FLOW_LOGS)/route_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_repair.log; exit 1)
+	CORNERS="$(BACKEND_CORNERS)" REPAIR_STEP=repair $(OPENROAD_RUN) flow/route_repair.tcl > $(FLOW_LOGS)/route_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_repair.log; exit 1)
+	CORNERS="$(BACKEND_CORNERS)" REPAIR_STEP=report $(OPENROAD_RUN) flow/route_repair.tcl > $(FLOW_LOGS)/route_repair_report.log 2>&1 || (tail -20 $(FLOW_LOGS)/route_repair_report.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/global_repair.txt
 
 # Detailed routing repeats exactly only at a fixed thread count, so it runs

@@ -1,9 +1,35 @@
-# Repair of cuesta_iq on its global routes
-read_db $::env(BUILD_DIR)/global_route.odb
+# Repair of cuesta_iq on its global routes (REPAIR_STEP repair), and its
+# timing on the repaired routes as the database holds them (REPAIR_STEP
+# report), in a session of its own
+set step $::env(REPAIR_STEP)
+if {$step eq "report"} {
+  read_db $::env(BUILD_DIR)/global_repaired.odb
+} else {
+  read_db $::env(BUILD_DIR)/global_route.odb
+}
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+if {$step eq "report"} {
+  # Timing on the repaired routes, read back from the database's guides
+  estimate_parasitics -global_routing
+  set report [open $reports/global_repair.txt a]
+  puts $report ""
+  puts $report "Timing on the routes as written, clock nets on their first routes"
+  puts $report "setup WNS at SS  [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  puts $report "setup TNS at SS  [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+  puts $report "hold WNS at FF   [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  puts $report "hold TNS at FF   [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+  close $report
+  report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 -group_path_count 1 \
+    -format full_clock_expanded > $reports/global_repair_paths.txt
+  report_checks -path_delay min -fields {fanout capacitance slew} -digits 1 -group_path_count 1 \
+    -format full_clock_expanded > $reports/global_repair_hold.txt
+  exit
+}
 
 # Repair
 # Nets that detour round the crowded column carry several times their
@@ -21,25 +47,66 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# Clock routes
+# Overflow iterations rip up and detour clock nets as they do signals, by
+# up to about 100 um round the macro band, which clocks a leaf's registers
+# tens of ps late and breaks the port registers' skew. The clock
+# nets are routed first, before any signal takes their tracks, so the
+# routes that the router gives them before its overflow iterations are
+# direct. Those are kept: the routes are planned once without overflow
+# iterations, the clock nets' guides are saved, and after the full route
+# they replace the clock nets' new guides.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 0 -critical_nets_percentage 10 -resistance_aware -allow_congestion
+set clock_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set clock_guides $net $guides
+}
+
 # Overflow iterations
 # The routes are planned again with thirty overflow iterations, so that
 # nets between cells west and east of the keep-out go round its ends rather
 # than across it, where no horizontal layer has a track.
-set_global_routing_layer_adjustment M2-M7 0.25
 file delete $reports/congestion_repair.rpt
 global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $reports/congestion_repair.rpt -verbose
+
+# The clock nets' first routes replace their new ones.
+set clock_changed 0
+dict for {net guides} $clock_guides {
+  set now {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend now [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[lsort $now] eq [lsort $guides]} {
+    continue
+  }
+  incr clock_changed
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer xl yl xh yh congested jumper to_term
+    set box [odb::Rect]
+    $box init $xl $yl $xh $yh
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $to_term
+  }
+}
 write_db $build/global_repaired.odb
 
-# Timing on the repaired routes
-estimate_parasitics -global_routing
 set report [open $reports/global_repair.txt w]
 puts $report "Repair on the global routes of cuesta_iq, written by flow/route_repair.tcl"
 puts $report ""
-puts $report "setup WNS at SS  [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-puts $report "setup TNS at SS  [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-puts $report "hold WNS at FF   [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-puts $report "hold TNS at FF   [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+puts $report "clock nets       [dict size $clock_guides], of which $clock_changed were routed differently with overflow iterations and got their first routes back"
 close $report
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 -group_path_count 1 \
-  -format full_clock_expanded > $reports/global_repair_paths.txt
