@@ -341,6 +341,16 @@ them.
      - 47 (router, 132 after ten passes); 1 LVS short; no judged violation in the sampled DRC
      - 114,012 placed
      - 13,121.0 synthesized
+   * - 033
+     - f9e4a0e (flow of cfbad7a), no RTL change; tree buffers kept on their loads' side of a macro, thirty overflow iterations on the first global route, clock nets given back their routes from before the overflow iterations
+     - run 032's placement; ``make cts``, both global routes, detailed routing, final database, GDS, views; ``signoff run --record`` and the own checks
+     - -136.3 (tree), -485.4 (global route), -412.4 (repaired), -488.9 (extracted, SS), -110.1 (extracted, TT)
+     - -39.9 (tree), -341.9 (global route), -212.4 (repaired), -523.2 (extracted, SS)
+     - -17.0 at FF (tree), -141.9 at FF (global route, clocks detoured), -18.6 (repaired), -12.9 at FF (extracted)
+     - 138 (thirty iterations), 155 after repair (thirty)
+     - 27 (router, 158 after ten passes); 2 LVS shorts; signoff drc passes
+     - 114,012 placed, 120,475 final
+     - 13,121.0 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -351,5 +361,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``.
 Pictures are in ``images/``.

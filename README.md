@@ -10,14 +10,16 @@ placed standard cells and eight 64 x 64 payload macros.
 
 ![placed layout](runs/images/place_032.png)
 
-**Status: not signed off.** Run 032 (RTL of f9e4a0e, flow of 9be7095) is
-the last routed database, recorded in `runs/032_fetch_request.rst` with
-sign-off excerpts in `runs/032_signoff.txt`. `signoff run --record` on that
-build ended SIGNOFF FAIL: drc failed only on its stale pending row (now
-removed), and routing, lvs, slack, clocks, electrical and goals are open,
-each listed in `signoff/pending`. Release 1.0 (tag `v1.0` on ab4c965) is
-run 030, whose RTL predates the mended configuration ring, fetch and BIST
-crossings, and it is not signed off either.
+The picture is the placement of runs 032 and 033, which share it.
+
+**Status: not signed off.** Run 033 (RTL of f9e4a0e, flow of cfbad7a) is
+the last routed database, recorded in `runs/033_clock_routes.rst` with
+sign-off excerpts in `runs/033_signoff.txt`. `signoff run --record` on that
+build ended SIGNOFF FAIL: clocks failed only on its stale pending row (now
+removed, every clock item passes), drc passes, and routing, lvs, slack,
+electrical and goals are open, each listed in `signoff/pending`. Release
+1.0 (tag `v1.0` on ab4c965) is run 030, on an older RTL (see Release 1.0),
+and it is not signed off either.
 
 The array is built from four groups of ten entries, each a column of the
 die. Every entry owns a row of the older entries of its port and forms its
@@ -30,53 +32,53 @@ six cycles after it arrives, the statement of work's limit (specification,
 section "Pipeline"), and each group loads its own copy of the prepare
 registers' valid bits, port and source tags and of the mask cancel.
 
-Run 032 moved the M5 straps off the keep-out's edges and gave the repaired
-global routes thirty overflow iterations, which sent the nets that had
-crossed the keep-out round its ends (overflow 463 to 141). The detailed
-router then left 47 violations after sixteen passes (132 after ten, against
-143 in run 030 and 657 in run 031), signoff's sampled DRC finds no judged
-violation and LVS one short between two signal nets. The detours came after
-repair had sized those nets, so setup at SS fell to -559.3 ps, hold at FF
-to -68.9 ps and 3,713 pins break the slew limit, all worse than run 030;
-the port-register skew (85.8 ps at SS) and the clock slew at TT on 4 pins
-also fail. The post-route ECO's detailed route still does not fit in
-memory, so the final database is the routed one. The die is 34,740 um2 at
-the specification's 46% starting utilization, over the 33,000 um2 limit.
+The layout keeps each clock-tree buffer on its loads' side of a payload
+macro, routes the first global routes with thirty overflow iterations so
+that repair sizes the nets on their detours round the keep-out, and gives
+the clock nets back the routes that they had before the overflow
+iterations. The detailed router leaves 27 violations after sixteen passes,
+signoff's sampled DRC and every clock check pass, and LVS finds two shorts
+between signal nets. Setup at SS is -488.9 ps and hold at FF -12.9 ps;
+3,124 pins break the slew limit, because the route after each repair moves
+the nets it sized, and the post-route ECO's detailed route, which would
+repair them on the extracted routes, does not fit in memory. The die is
+34,740 um2 at the specification's 46% starting utilization, over the
+33,000 um2 limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -559.3 ps with extracted wires on the routed database without the ECO (3,197 endpoints, TNS -411.5 ns), -183.8 ps at TT; -30.6 ps placed, -132.4 ps after the clock tree, -311.3 ps on the first global routes and -451.1 ps on the repaired routes after thirty overflow iterations (run 032); run 030: -377.5 ps, run 031: -392.4 ps | 032 (f9e4a0e, 9be7095), signoff slack |
-| hold at FF | WNS >= 0 | -68.9 ps at FF (216 endpoints), -63.1 ps at TT and -57.6 ps at SS with extracted wires, worst into the issue register's segment tags; -17.0 ps after the clock tree with 1,508 hold cells (run 032); run 030: -37.8 ps at FF | 032 (f9e4a0e, 9be7095), signoff slack |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -488.9 ps with extracted wires on the routed database without the ECO (3,558 endpoints, TNS -523.2 ns), -110.1 ps at TT; -30.6 ps placed (run 032's placement), -136.3 ps after the clock tree, -485.4 ps on the first global routes and -412.4 ps on the repaired routes (run 033); run 030: -377.5 ps | 033 (f9e4a0e, cfbad7a), signoff slack |
+| hold at FF | WNS >= 0 | -12.9 ps at FF (52 endpoints, worst a BIST address into a payload macro), -13.4 ps at SS and -7.4 ps at TT with extracted wires; -17.0 ps after the clock tree with 1,505 hold cells (run 033); run 030: -37.8 ps at FF | 033 (f9e4a0e, cfbad7a), signoff slack |
 | full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of f9e4a0e (signoff bench) |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on run 032's synthesized netlist | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 032) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on the synthesized netlist of runs 032 and 033 | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 033) |
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of f9e4a0e (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 6.9% in the final database (8,280 of 120,121), 7.3% placed | 032 (f9e4a0e, 9be7095), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 032 (f9e4a0e, 9be7095), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -13.3 to +14.0 ps of the mean at SS and -6.9 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps; on the routed database signoff clocks finds 85.8 ps at SS (96 registers over 58.8 ps), 76.6 ps at TT and 72.6 ps at FF, a listed miss | 032 (f9e4a0e, 9be7095), `flow/cts.tcl` report, signoff clocks |
-| clock skew across the loop's registers | 20 ps (timing budget) | 28.0 ps at SS and 19.4 ps at FF over 2,084 registers in the final database, 27.6 ps at SS after the clock tree (run 030: 22.7 ps, run 031: 28.5 ps) | 032 (f9e4a0e, 9be7095), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 and 032 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
-| utilization at the floorplan | 46% | 45.96% | 032 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| die aspect | 1.6:1 | 1.599:1 | 032 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 032's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 42 shorts of nine nets with the blockage, up to 2 um inside its west and east edges | 032 (f9e4a0e, 9be7095), `scripts/check_floorplan.tcl`, route_drc.rpt |
-| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 120,121 in the final database (run 032), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 032 (f9e4a0e), signoff size, `scripts/cell_mix.tcl` |
-| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 032 (f9e4a0e, 9be7095), `make scan-shift` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 11.9%, `quarter_mix` 49.1% (the fixed-rate `quarter` 50.7%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 032 (f9e4a0e, 9be7095), `make power-ratios` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 032 (f9e4a0e, 9be7095), `make four-state` |
-| static IR drop | 2.4% at full load | 1.34% on VDD and 1.48% on VSS (signoff ir passes), with the feed points of the current die's bumps | 032 (f9e4a0e, 9be7095), signoff ir |
-| routing, DRC, LVS | clean | 47 router violations after sixteen optimization passes (132 after ten; repaired global routes: 141 overflow after thirty iterations), signoff routing 3 of 11 items, no judged violation in the sampled DRC (72 of 360 windows), LVS 1 short between two signal nets; run 030: 143, none and 14; run 031: 657, 10 markers and 31 | 032 (f9e4a0e, 9be7095) |
+| SLVT share of instances | 25% at most | 6.9% in the final database (8,277 of 120,475), 7.3% placed | 033 (f9e4a0e, cfbad7a), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 033 (f9e4a0e, cfbad7a), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps; signoff clocks passes on the routed database | 033 (f9e4a0e, cfbad7a), `flow/cts.tcl` report, signoff clocks |
+| clock skew across the loop's registers | 20 ps (timing budget) | 28.2 ps at SS and 19.3 ps at FF over 2,084 registers in the final database, 27.8 ps at SS after the clock tree (run 030: 22.7 ps), a listed miss | 033 (f9e4a0e, cfbad7a), `scripts/clock_skew.tcl` |
+| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 033 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
+| utilization at the floorplan | 46% | 45.96% | 033 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| die aspect | 1.6:1 | 1.599:1 | 033 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 033's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 25 shorts of five nets with the blockage, up to 2.3 um inside its west edge and at its east edge | 033 (f9e4a0e, cfbad7a), `scripts/check_floorplan.tcl`, route_drc.rpt |
+| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 120,475 in the final database (run 033), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 033 (f9e4a0e, cfbad7a), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 033 (f9e4a0e, cfbad7a), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 12.0%, `quarter_mix` 49.1% (the fixed-rate `quarter` 50.7%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 033 (f9e4a0e, cfbad7a), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 033 (f9e4a0e, cfbad7a), `make four-state` |
+| static IR drop | 2.4% at full load | 1.36% on VDD and 1.47% on VSS (signoff ir passes), with the feed points of the current die's bumps | 033 (f9e4a0e, cfbad7a), signoff ir |
+| routing, DRC, LVS | clean | 27 router violations after sixteen optimization passes (158 after ten; repaired global routes: 155 overflow after thirty iterations), signoff routing 3 of 9 items, signoff drc passes (sampled windows), LVS 2 shorts between signal nets; run 030: 143, none judged and 14 | 033 (f9e4a0e, cfbad7a) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
 design, bench, coverage (743 of 743 lines and 262 of 262 branches) and
 mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
-20 on control, one more proved equivalent), all on the RTL of f9e4a0e. In run 032, signoff's size,
+20 on control, one more proved equivalent), all on the RTL of f9e4a0e. In run 033, signoff's size,
 structure, placement, equiv, grid, rtl, gatesim, power, macros, crossings,
-parasitics, corners, ir, sdc, constrained and exceptions checks passed on
-the final database, GDS and synthesized netlist, and the project's scan
-shift, four-state, memory BIST, clock-gating, SLVT and floorplan checks
-passed on the final netlist and database; the timing models miss 2 arcs at
-SS and 3 at TT and FF (listed in `signoff/pending`). The
+parasitics, corners, ir, drc, clocks, sdc, constrained and exceptions
+checks passed on the final database, GDS and synthesized netlist, and the
+project's scan shift, four-state, memory BIST, clock-gating, SLVT,
+floorplan and timing-model checks passed on the final netlist, views and
+database. The
 survivors of the mutant check change power or nothing: 15 (a stuck bit 1 of
 the credit count in a compare against 7, which reads only bits 3 to 5) is
 equivalent; 18 and 91 hold the root clock gate open while the queue is idle
@@ -91,21 +93,17 @@ keeps the bench from looking inside the design, so these stand as listed
 survivors. What is open is listed in `signoff/pending`, each row with its
 figure and cause.
 
-Next steps, from run 032. Repair must see the detoured routes: with thirty
-overflow iterations on the first global route as well, the repair on those
-routes would size the nets that now run round the keep-out, and the
-repaired netlist would then be routed again (about 35 minutes more). The
-router's last 47 violations are via stacks and stubs inside the keep-out's
-edges and one short; the ECO's detailed route must fit in memory, so that
-repair on the extracted routes (slew, capacitance, hold, port skew) and
-these reroutes reach a database. The clock tree balances at SS with padding
-cells, so a leaf whose delay is mostly wire lands late at FF: the far-pin
-buffers should find such leaves by wire delay, not by slew alone. For
-setup, the failing classes on run 028's global routes start at the
-history's and the ports' cancel registers, at the loop's tail into the
-port schedules and the history, and at the free list's awake flops and
-one-hot picks; run 032's worst path runs from a port schedule's guard into
-the history's held tags through two drivers of detoured wires.
+Next steps, from run 033. Clock nets should get back only routes from
+before the overflow iterations that stay off the keep-out's gcells: the
+router's last 25 violations are such clock routes inside its edges. Repair
+must reach routes that no later route replans: each repair here sizes nets
+that the next global route detours again, the router's incremental mode
+stops with GRT-0183, and the ECO's detailed route on the extracted routes
+must fit in memory. The loop's clock skew is one leaf of port 0's schedule
+flops about 25 ps early, which the tree's padding passes leave; a padding
+that converges, rather than more passes, is needed. For setup, the worst
+path runs from port 0's schedule into the history's held mask through
+group 0's grant logic, on a net detoured after repair.
 
 Known weaknesses:
 
@@ -124,7 +122,7 @@ Known weaknesses:
 - The ECO's detailed route runs out of memory on this machine (run 028b
   with the timing graph beside it at 48.9 GB, run 029 alone at 48.6 GB
   with 14 threads and 47.6 GB with 8), so the stage is off by default and
-  its repairs never reached a database; runs 030 to 032 were not tried
+  its repairs never reached a database; runs 030 to 033 were not tried
   with it. The cause of the growth was not
   found.
 - The spread after placement holds the keep-out's ring at 40% (run 030),
