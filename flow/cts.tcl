@@ -108,13 +108,12 @@ foreach inst [$block getInsts] {
 # falls on a macro is legalized to the macro's far side, so that the
 # buffer's whole net crosses the macro to reach loads that all lie on the
 # near side. Over the macros a clock net has M5 to M7 only, under the macro
-# band's dense signals, and the global router sent such a leaf of an issue
-# register clock 110 um round (run 032), which put its four registers
-# 86 ps late at SS. A tree buffer whose loads' centre it can reach only
-# across a macro, whichever way the wire bends, moves to that centre, unless
-# the centre itself lies on a macro. Its own input wire then crosses the
-# macro once, on a net with a single load from this buffer, instead of the
-# leaf crossing it to each register.
+# band's dense signals, where the global router can detour it by a hundred
+# microns and clock its registers tens of ps late. A tree buffer whose
+# loads' centre it can reach only across a macro, whichever way the wire
+# bends, moves to that centre, unless the centre itself lies on a macro.
+# Its own input wire then crosses the macro once, on a net with a single
+# load from this buffer, instead of the leaf crossing it to each register.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
