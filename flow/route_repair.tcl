@@ -58,18 +58,22 @@ detailed_placement
 # they replace the clock nets' new guides.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 0 -critical_nets_percentage 10 -resistance_aware -allow_congestion
-set clock_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
+# A net's guides as a list of {layer via_layer xl yl xh yh congested jumper
+# to_term}, in the form that dbGuide_create and its setters take back.
+proc net_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
       [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  dict set clock_guides $net $guides
+  return $guides
+}
+set clock_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_guides $net [net_guides $net]
+  }
 }
 
 # Overflow iterations
@@ -83,13 +87,7 @@ global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_
 # The clock nets' first routes replace their new ones.
 set clock_changed 0
 dict for {net guides} $clock_guides {
-  set now {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend now [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  if {[lsort $now] eq [lsort $guides]} {
+  if {[lsort [net_guides $net]] eq [lsort $guides]} {
     continue
   }
   incr clock_changed
