@@ -41,9 +41,13 @@ if {$step eq "report"} {
 # left to the placed stages and the ECO.
 # Scan enable is released for repair, as in placement, since repair leaves
 # alone a net that case analysis holds constant.
+# Margins: repair works to 80% of the slew and capacitance limits. The
+# extracted slew of a routed net is a median 1.17 times its estimate on the
+# global routes, and the routes after repair are planned again, so nets
+# repaired just under the limits cross them once routed.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -55,7 +59,9 @@ detailed_placement
 # routes that the router gives them before its overflow iterations are
 # direct. Those are kept: the routes are planned once without overflow
 # iterations, the clock nets' guides are saved, and after the full route
-# they replace the clock nets' new guides.
+# they replace the clock nets' new guides. A first route that enters the
+# keep-out on a layer that it blocks is not kept, since the detailed
+# router can't follow it there without a short.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 0 -critical_nets_percentage 10 -resistance_aware -allow_congestion
 # A net's guides as a list of {layer via_layer xl yl xh yh congested jumper
@@ -69,10 +75,43 @@ proc net_guides {net} {
   }
   return $guides
 }
+# The keep-out: the M2 obstruction, which M3 to M6 share
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M2"} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout eq ""} {
+  error "no M2 obstruction for the keep-out in the database"
+}
+lassign $keepout kxl kyl kxh kyh
+# A guide enters the keep-out when it covers a gcell that lies wholly
+# inside it on a blocked layer. The gcells on its edges are partly outside,
+# and the detailed router finds its tracks there.
+set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+proc enters_keepout {guides} {
+  global kxl kyl kxh kyh gcell
+  foreach guide $guides {
+    lassign $guide layer via_layer xl yl xh yh
+    if {[$layer getName] in {M1 M2 M3 M4 M5 M6} &&
+        min($xh, $kxh) - max($xl, $kxl) >= $gcell && min($yh, $kyh) - max($yl, $kyl) >= $gcell} {
+      return 1
+    }
+  }
+  return 0
+}
 set clock_guides [dict create]
+set clock_keepout 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_guides $net [net_guides $net]
+    set guides [net_guides $net]
+    if {[enters_keepout $guides]} {
+      incr clock_keepout
+    } else {
+      dict set clock_guides $net $guides
+    }
   }
 }
 
@@ -106,5 +145,6 @@ write_db $build/global_repaired.odb
 set report [open $reports/global_repair.txt w]
 puts $report "Repair on the global routes of cuesta_iq, written by flow/route_repair.tcl"
 puts $report ""
-puts $report "clock nets       [dict size $clock_guides], of which $clock_changed were routed differently with overflow iterations and got their first routes back"
+puts $report "clock nets       [expr {[dict size $clock_guides] + $clock_keepout}], of which $clock_keepout entered the keep-out on their first routes and kept their new ones"
+puts $report "                 and $clock_changed were routed differently with overflow iterations and got their first routes back"
 close $report
