@@ -38,7 +38,7 @@ own-checks:
 	python3 scripts/clock_gated_flops.py $(FLOW_BUILD)/final.v || status=1; \
 	CELLS_ODB=$(FLOW_BUILD)/final.odb $(OPENROAD_RUN) scripts/cell_mix.tcl || status=1; \
 	PLACED_ODB=$(FLOW_BUILD)/final.odb CHAINS=required $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
-	SKEW_ODB=$(FLOW_BUILD)/final.odb CORNERS="SS FF" $(OPENROAD_RUN) scripts/clock_skew.tcl || status=1; \
+	SKEW_ODB=$(FLOW_BUILD)/final.odb SKEW_SPEF=$(FLOW_BUILD)/final.spef CORNERS="SS FF" $(OPENROAD_RUN) scripts/clock_skew.tcl || status=1; \
 	$(MAKE) bist-netlist || status=1; \
 	$(MAKE) bist-netlist BIST_FAULT="1 0 37 13 1" || status=1; \
 	$(MAKE) abstract-check || status=1; \

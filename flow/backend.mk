@@ -66,18 +66,19 @@ $(FLOW_BUILD)/eco_repaired.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SET
 	@cat $(FLOW_BUILD)/reports/eco_repair.txt
 
 # The route step ran out of memory on run 029 at 8 threads too (47.6 GB
-# seven minutes into its first pass), so by default the stage passes the
-# routed database on unchanged and says so in its report. ECO=1 runs the
-# repair and its route.
-ECO ?= 0
+# seven minutes into its first pass). By default the stage therefore
+# changes threshold voltages only (flow/eco_vt.tcl), which moves no wire:
+# it trims the wakeup loop's clock leaves and slows cells on failing hold
+# paths, on the routed database's extracted wires. ECO=1 runs the repair and
+# its route instead.
+ECO ?= vt
 ifeq ($(ECO),1)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl $(FLOW_SETUP)
 	ECO_STEP=route $(call ECO_RUN,$(ECO_ROUTE_THREADS)) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 else
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb
-	cp $< $@
-	echo "No post-route ECO: eco.odb is routed.odb unchanged (ECO=0, the route step does not fit in memory)" > $(FLOW_BUILD)/reports/eco.txt
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
+	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 endif
 

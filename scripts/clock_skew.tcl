@@ -65,8 +65,10 @@ proc print_loop_clock_skew {skew allowance {channel stdout}} {
 # Standalone check
 # Run on a database with the tree built, for example
 #   SKEW_ODB=build/cuesta_iq/cts.odb openroad -exit scripts/clock_skew.tcl
-# with the flow's variables set as for a stage. Exits with 1 when the skew
-# exceeds SKEW_ALLOWANCE (ps, 20 unless set) and with 2 when the check
+# with the flow's variables set as for a stage. The wires are estimated from
+# the placement, unless SKEW_SPEF names the database's extracted
+# parasitics, which every loaded corner then reads. Exits with 1 when the
+# skew exceeds SKEW_ALLOWANCE (ps, 20 unless set) and with 2 when the check
 # cannot run.
 if {[ord::get_db_block] eq "NULL"} {
   set allowance [expr {[info exists ::env(SKEW_ALLOWANCE)] ? $::env(SKEW_ALLOWANCE) : 20.0}]
@@ -76,7 +78,15 @@ if {[ord::get_db_block] eq "NULL"} {
     set ::clock_tree_built 1
     read_sdc flow/sdc/func.sdc
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(SKEW_SPEF)]} {
+      foreach corner $corners {
+        read_spef -corner $corner $::env(SKEW_SPEF)
+      }
+      puts "Wires: extracted, from $::env(SKEW_SPEF)"
+    } else {
+      estimate_parasitics -placement
+      puts "Wires: estimated from the placement"
+    }
     set passed [print_loop_clock_skew [loop_clock_skew $loop_patterns] $allowance]
   } message]} {
     puts "FAIL loop clock skew not measured: $message"

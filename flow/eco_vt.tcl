@@ -1,0 +1,297 @@
+# Post-route ECO of cuesta_iq by threshold voltage alone: the wakeup loop's
+# clock leaves, then hold, on the routed database's extracted wires
+# An LVT, RVT and SLVT cell of one kind share their outline and pins, so a
+# swap between them changes no wire and the routes stand as they are.
+read_db $::env(BUILD_DIR)/routed.odb
+source flow/setup.tcl
+source scripts/clock_skew.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# The kit has one set of extraction rules, so both corners read one SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_vt.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_vt.spef
+}
+
+proc figures {} {
+  set skew [loop_clock_skew $::loop_patterns]
+  return [list \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1] \
+    [format %.1f [dict get $skew late,skew]] [format %.1f [dict get $skew early,skew]]]
+}
+set before [figures]
+puts "routed: $before"
+
+# Threshold-voltage twin of a master, or "" when the kit has none or its
+# outline differs
+proc vt_twin {master vt} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" twin] || $twin eq $master} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$twin]
+  set old [[ord::get_db] findMaster $master]
+  set new [[ord::get_db] findMaster $twin]
+  if {[llength $cell] == 0 || $new eq "NULL" ||
+      [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+proc vt_of {master} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    return ""
+  }
+  return $vt
+}
+
+# Clock tree of clk
+# Each tree cell (a buffer or clock gate on the clock's path) gets its
+# parent and the loop registers' clock pins below it.
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  return [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Loop registers' clock pins: the database's pin, and the timer's
+set loop_pins [dict create]
+foreach pattern $loop_patterns {
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock==1"] {
+    dict set loop_pins [sta::sta_to_db_pin $pin] $pin
+  }
+}
+
+set parent [dict create]
+set below [dict create]
+proc tree_walk {net up} {
+  global parent below loop_pins
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && [clock_input $inst] eq $iterm} {
+      dict set parent $inst $up
+      set output [output_net $inst]
+      set inner [expr {$output eq "NULL" ? {} : [tree_walk $output $inst]}]
+      dict set below $inst $inner
+      lappend pins {*}$inner
+    } elseif {[dict exists $loop_pins $iterm]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+tree_walk [[$block findBTerm clk] getNet] NULL
+
+# Loop leaves
+# A leaf is the tree cell that drives loop registers' clock pins. Its chain
+# is the leaf and the tree cells above it that clock no other loop register,
+# so a swap anywhere in the chain moves that leaf's loop registers alone.
+set leaves [dict create]
+dict for {inst pins} $below {
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set own 1
+  foreach pin $pins {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] ne $inst} {
+      set own 0
+      break
+    }
+  }
+  if {!$own} {
+    continue
+  }
+  set chain [list $inst]
+  set up [dict get $parent $inst]
+  while {$up ne "NULL" && [lsort [dict get $below $up]] eq [lsort $pins]} {
+    lappend chain $up
+    set up [dict get $parent $up]
+  }
+  dict set leaves $inst [list $pins $chain]
+}
+
+# Trim
+# Each leaf's loop registers are brought within a window of 14 ps on their
+# arrivals at SS. The window puts the 90th percentile of the loop
+# registers' arrivals 90% of the way up, so that most leaves move later
+# (LVT to RVT, which also leaks less) and few earlier (to SLVT, which
+# leaks more). A leaf below the window swaps one cell of its chain to a
+# slower threshold (SLVT to LVT, LVT to RVT), one above it to a faster one
+# (RVT to LVT, LVT to SLVT), the leaf's own cell first. The arrivals are
+# timed again after each round, since a swap moves a leaf by 2 to 10 ps. A
+# chain with no twin left stays where it is.
+set window [expr {[info exists ::env(LOOP_WINDOW)] ? $::env(LOOP_WINDOW) : 14.0}]
+set anchor [expr {[info exists ::env(LOOP_ANCHOR)] ? $::env(LOOP_ANCHOR) : 0.9}]
+set swaps [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set arrivals {}
+  set leaf_span [dict create]
+  dict for {inst entry} $leaves {
+    lassign $entry pins chain
+    set late {}
+    foreach pin $pins {
+      lappend late [get_property [dict get $loop_pins $pin] arrival_max_rise]
+    }
+    lappend arrivals {*}$late
+    dict set leaf_span $inst [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  }
+  set arrivals [lsort -real $arrivals]
+  set quantile [lindex $arrivals [expr {int($anchor * ([llength $arrivals] - 1))}]]
+  set high [expr {$quantile + $window * (1.0 - $anchor)}]
+  set low [expr {$high - $window}]
+  set moved 0
+  dict for {inst span} $leaf_span {
+    lassign $span first last
+    if {$first >= $low && $last <= $high} {
+      continue
+    }
+    if {$first < $low && $last > $high} {
+      continue
+    }
+    set order [expr {$first < $low ? {{SL L} {L R}} : {{R L} {L SL}}}]
+    set done 0
+    foreach step $order {
+      lassign $step from to
+      foreach cell [lindex [dict get $leaves $inst] 1] {
+        set master [[$cell getMaster] getName]
+        if {[vt_of $master] ne $from} {
+          continue
+        }
+        set twin [vt_twin $master $to]
+        if {$twin eq ""} {
+          continue
+        }
+        replace_cell [get_cells [$cell getName]] $twin
+        dict incr swaps "$from to $to"
+        incr moved
+        set done 1
+        break
+      }
+      if {$done} {
+        break
+      }
+    }
+  }
+  puts [format "loop trim round %d: window %.1f to %.1f ps, %d swaps" $round $low $high $moved]
+  if {$moved == 0} {
+    break
+  }
+}
+set after_trim [figures]
+puts "after the trim: $after_trim"
+
+# Hold
+# The cells on each path that fails hold at either corner go one step slower (SLVT to LVT,
+# LVT to RVT) where every pin of the cell keeps 40 ps of setup slack.
+# Registers and clock gates stay as they are. A cell swapped here that lies
+# on a failing setup path afterwards goes back, as in placement's RVT
+# recovery, since a pin's slack is read before the swaps ahead of it.
+proc pin_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# Cells of the paths by name, read before any swap, since a swap leaves the
+# timer's paths stale
+proc path_cells {paths} {
+  set names [dict create]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL"} {
+        dict set names [get_full_name $inst] $inst
+      }
+    }
+  }
+  return $names
+}
+set hold_swaps [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set failing [llength $paths]
+  set swapped 0
+  dict for {name inst} [path_cells $paths] {
+    set master [get_property $inst ref_name]
+    set vt [vt_of $master]
+    if {[dict exists $hold_swaps $name] || [regexp {^(DFF|SDF|ICG)} $master] || $vt ni {SL L}} {
+      continue
+    }
+    set twin [vt_twin $master [dict get {SL L L R} $vt]]
+    if {$twin eq "" || [pin_setup_slack $inst] < 40.0} {
+      continue
+    }
+    replace_cell $inst $twin
+    dict set hold_swaps $name $master
+    incr swapped
+  }
+  set restored 0
+  dict for {name inst} [path_cells [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]] {
+    if {[dict exists $hold_swaps $name] && [dict get $hold_swaps $name] ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */[dict get $hold_swaps $name]] 0]
+      dict set hold_swaps $name ""
+      incr restored
+    }
+  }
+  puts [format "hold round %d: %d failing paths, %d cells slower, %d back; hold WNS %s ps" $round $failing \
+    $swapped $restored [sta::format_time [sta::worst_slack_cmd min] 1]]
+  if {$swapped == 0} {
+    break
+  }
+}
+set hold_kept 0
+dict for {name master} $hold_swaps {
+  if {$master ne ""} {
+    incr hold_kept
+  }
+}
+
+set after [figures]
+write_db $build/eco.odb
+
+set report [open $reports/eco.txt w]
+puts $report "Post-route ECO of cuesta_iq by threshold voltage, written by flow/eco_vt.tcl"
+puts $report ""
+puts $report [format "%-30s %12s %12s %12s" "" "routed" "loop trim" "after ECO"]
+foreach label {"setup WNS at SS (ps)" "setup TNS at SS (ps)" "hold WNS at FF (ps)" "hold TNS at FF (ps)" \
+                 "loop clock skew at SS (ps)" "loop clock skew at FF (ps)"} \
+        old $before mid $after_trim new $after {
+  puts $report [format "%-30s %12s %12s %12s" $label $old $mid $new]
+}
+puts $report ""
+puts $report [format "loop window         %.1f ps at SS, %.1f to %.1f ps in the last round" $window $low $high]
+set clock_swaps 0
+dict for {kind count} $swaps {
+  incr clock_swaps $count
+}
+set kinds [lmap {kind count} [lsort -stride 2 [dict get $swaps]] {format "%d %s" $count $kind}]
+puts $report "clock cells swapped $clock_swaps[expr {$clock_swaps > 0 ? " ([join $kinds {, }]; SL is SLVT, L LVT, R RVT)" : ""}]"
+puts $report "hold cells slower   $hold_kept"
+close $report
