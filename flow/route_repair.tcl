@@ -41,10 +41,10 @@ if {$step eq "report"} {
 # left to the placed stages and the ECO.
 # Scan enable is released for repair, as in placement, since repair leaves
 # alone a net that case analysis holds constant.
-# Margins: repair works to 80% of the slew and capacitance limits. The
-# extracted slew of a routed net is a median 1.17 times its estimate on the
-# global routes, and the routes after repair are planned again, so nets
-# repaired just under the limits cross them once routed.
+# Margins: repair works to 80% of the slew and capacitance limits, since
+# extracted slews run above their estimates on the global routes and the
+# routes after repair are planned again, so that nets repaired just under
+# the limits would cross them once routed.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
@@ -104,14 +104,18 @@ proc enters_keepout {guides} {
 }
 set clock_guides [dict create]
 set clock_keepout 0
+set signal_guides [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  set type [$net getSigType]
+  if {$type eq "CLOCK"} {
     set guides [net_guides $net]
     if {[enters_keepout $guides]} {
       incr clock_keepout
     } else {
       dict set clock_guides $net $guides
     }
+  } elseif {$type eq "SIGNAL"} {
+    dict set signal_guides $net [net_guides $net]
   }
 }
 
@@ -123,13 +127,8 @@ file delete $reports/congestion_repair.rpt
 global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $reports/congestion_repair.rpt -verbose
 
-# The clock nets' first routes replace their new ones.
-set clock_changed 0
-dict for {net guides} $clock_guides {
-  if {[lsort [net_guides $net]] eq [lsort $guides]} {
-    continue
-  }
-  incr clock_changed
+# First routes given back
+proc restore_guides {net guides} {
   $net clearGuides
   foreach guide $guides {
     lassign $guide layer via_layer xl yl xh yh congested jumper to_term
@@ -140,6 +139,66 @@ dict for {net guides} $clock_guides {
     $created setIsConnectedToTerm $to_term
   }
 }
+
+# The clock nets' first routes replace their new ones.
+set clock_changed 0
+dict for {net guides} $clock_guides {
+  if {[lsort [net_guides $net]] eq [lsort $guides]} {
+    continue
+  }
+  incr clock_changed
+  restore_guides $net $guides
+}
+
+# Detoured critical nets
+# The overflow iterations send some signal nets a long way round as well,
+# up to several times their first route, and such nets carry the worst
+# setup paths. Every net on the worst path to a failing setup endpoint whose
+# route with overflow iterations is more than twice its first route plus
+# 20 um gets its first route back, unless that enters the keep-out. Such a
+# route may cross full gcells again, which the detailed router resolves
+# locally. The length of a route is that of its guides that span more than
+# one gcell.
+proc route_length {guides} {
+  global gcell
+  set length 0
+  foreach guide $guides {
+    lassign $guide layer via_layer xl yl xh yh
+    set span [expr {max($xh - $xl, $yh - $yl)}]
+    if {$span > $gcell} {
+      incr length $span
+    }
+  }
+  return $length
+}
+estimate_parasitics -global_routing
+set critical_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set critical_nets [$iterm getNet] 1
+    }
+  }
+}
+set signal_detoured 0
+set signal_restored 0
+set detour [ord::microns_to_dbu 20]
+foreach net [dict keys $critical_nets] {
+  if {![dict exists $signal_guides $net]} {
+    continue
+  }
+  set first [dict get $signal_guides $net]
+  if {[route_length [net_guides $net]] <= 2 * [route_length $first] + $detour} {
+    continue
+  }
+  incr signal_detoured
+  if {[enters_keepout $first]} {
+    continue
+  }
+  incr signal_restored
+  restore_guides $net $first
+}
 write_db $build/global_repaired.odb
 
 set report [open $reports/global_repair.txt w]
@@ -147,4 +206,6 @@ puts $report "Repair on the global routes of cuesta_iq, written by flow/route_re
 puts $report ""
 puts $report "clock nets       [expr {[dict size $clock_guides] + $clock_keepout}], of which $clock_keepout entered the keep-out on their first routes and kept their new ones"
 puts $report "                 and $clock_changed were routed differently with overflow iterations and got their first routes back"
+puts $report "critical nets    [dict size $critical_nets] on the worst paths to failing setup endpoints, of which $signal_detoured were detoured"
+puts $report "                 by the overflow iterations and $signal_restored got their first routes back (the rest enter the keep-out)"
 close $report
