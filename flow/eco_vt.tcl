@@ -1,5 +1,5 @@
 # Post-route ECO of cuesta_iq by threshold voltage alone: the wakeup loop's
-# clock leaves, then hold, on the routed database's extracted wires
+# clock leaves, setup, then hold, on the routed database's extracted wires
 # An LVT, RVT and SLVT cell of one kind share their outline and pins, so a
 # swap between them changes no wire and the routes stand as they are.
 read_db $::env(BUILD_DIR)/routed.odb
@@ -72,18 +72,34 @@ proc output_net {inst} {
   return NULL
 }
 
-# Loop registers' clock pins: the database's pin, and the timer's
+# Loop registers' and payload macros' clock pins: the database's pin, and
+# the timer's
 set loop_pins [dict create]
 foreach pattern $loop_patterns {
   foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock==1"] {
     dict set loop_pins [sta::sta_to_db_pin $pin] $pin
   }
 }
+set macro_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      dict set macro_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$inst getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
 
 set parent [dict create]
 set below [dict create]
 proc tree_walk {net up} {
-  global parent below loop_pins
+  global parent below loop_pins macro_pins
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -96,7 +112,7 @@ proc tree_walk {net up} {
       set inner [expr {$output eq "NULL" ? {} : [tree_walk $output $inst]}]
       dict set below $inst $inner
       lappend pins {*}$inner
-    } elseif {[dict exists $loop_pins $iterm]} {
+    } elseif {[dict exists $loop_pins $iterm] || [dict exists $macro_pins $iterm]} {
       lappend pins $iterm
     }
   }
@@ -104,111 +120,225 @@ proc tree_walk {net up} {
 }
 tree_walk [[$block findBTerm clk] getNet] NULL
 
-# Loop leaves
-# A leaf is the tree cell that drives loop registers' clock pins. Its chain
-# is the leaf and the tree cells above it that clock no other loop register,
-# so a swap anywhere in the chain moves that leaf's loop registers alone.
-set leaves [dict create]
-dict for {inst pins} $below {
-  if {[llength $pins] == 0} {
-    continue
+# Leaves
+# A leaf is the tree cell that drives loop registers' clock pins, or a
+# macro's clock pin, itself. Its chain is the leaf and the tree cells above
+# it that clock nothing else of either kind, so a swap anywhere in the chain
+# moves that leaf's pins alone.
+proc find_leaves {kind} {
+  global below parent
+  set leaves [dict create]
+  dict for {inst pins} $below {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set own 1
+    foreach pin $pins {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || [$driver getInst] ne $inst || ![dict exists $kind $pin]} {
+        set own 0
+        break
+      }
+    }
+    if {!$own} {
+      continue
+    }
+    set chain [list $inst]
+    set up [dict get $parent $inst]
+    while {$up ne "NULL" && [lsort [dict get $below $up]] eq [lsort $pins]} {
+      lappend chain $up
+      set up [dict get $parent $up]
+    }
+    dict set leaves $inst [list $pins $chain]
   }
-  set own 1
-  foreach pin $pins {
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || [$driver getInst] ne $inst} {
-      set own 0
-      break
+  return $leaves
+}
+set loop_leaves [find_leaves $loop_pins]
+set macro_leaves [find_leaves $macro_pins]
+
+# Earliest and latest arrival at SS of each leaf's pins
+proc leaf_spans {leaves timer_pins} {
+  set spans [dict create]
+  dict for {inst entry} $leaves {
+    set late {}
+    foreach pin [lindex $entry 0] {
+      lappend late [get_property [dict get $timer_pins $pin] arrival_max_rise]
+    }
+    dict set spans $inst [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  }
+  return $spans
+}
+
+# One swap in a leaf's chain, the leaf's own cell first: slower (SLVT to
+# LVT, else LVT to RVT) or faster (RVT to LVT, else LVT to SLVT)
+proc chain_swap {chain slower} {
+  global swaps
+  foreach step [expr {$slower ? {{SL L} {L R}} : {{R L} {L SL}}}] {
+    lassign $step from to
+    foreach cell $chain {
+      set master [[$cell getMaster] getName]
+      if {[vt_of $master] ne $from} {
+        continue
+      }
+      set twin [vt_twin $master $to]
+      if {$twin eq ""} {
+        continue
+      }
+      replace_cell [get_cells [$cell getName]] $twin
+      dict incr swaps "$from to $to"
+      return 1
     }
   }
-  if {!$own} {
-    continue
+  return 0
+}
+
+# Swaps for the leaves outside a window; returns their count
+proc trim_round {leaves spans low high} {
+  set moved 0
+  dict for {inst span} $spans {
+    lassign $span first last
+    if {($first >= $low && $last <= $high) || ($first < $low && $last > $high)} {
+      continue
+    }
+    incr moved [chain_swap [lindex [dict get $leaves $inst] 1] [expr {$first < $low}]]
   }
-  set chain [list $inst]
-  set up [dict get $parent $inst]
-  while {$up ne "NULL" && [lsort [dict get $below $up]] eq [lsort $pins]} {
-    lappend chain $up
-    set up [dict get $parent $up]
-  }
-  dict set leaves $inst [list $pins $chain]
+  return $moved
 }
 
 # Trim
-# Each leaf's loop registers are brought within a window of 14 ps on their
+# Each loop leaf's registers are brought within a window of 14 ps on their
 # arrivals at SS. The window puts the 90th percentile of the loop
 # registers' arrivals 90% of the way up, so that most leaves move later
 # (LVT to RVT, which also leaks less) and few earlier (to SLVT, which
-# leaks more). A leaf below the window swaps one cell of its chain to a
-# slower threshold (SLVT to LVT, LVT to RVT), one above it to a faster one
-# (RVT to LVT, LVT to SLVT), the leaf's own cell first. The arrivals are
-# timed again after each round, since a swap moves a leaf by 2 to 10 ps. A
-# chain with no twin left stays where it is.
+# leaks more). Each macro clock pin is brought within 0 to 20 ps after the
+# mean arrival of the registers of clk, the tree plan's 10 ps with the same
+# tolerance, so that the macros' inputs keep the hold that the plan gives
+# them. A leaf outside its window swaps one cell of its chain a round. The
+# arrivals are timed again after each round, since a swap moves a leaf by 2
+# to 10 ps. A chain with no twin left stays where it is.
 set window [expr {[info exists ::env(LOOP_WINDOW)] ? $::env(LOOP_WINDOW) : 14.0}]
 set anchor [expr {[info exists ::env(LOOP_ANCHOR)] ? $::env(LOOP_ANCHOR) : 0.9}]
 set swaps [dict create]
 for {set round 1} {$round <= 8} {incr round} {
+  set spans [leaf_spans $loop_leaves $loop_pins]
   set arrivals {}
-  set leaf_span [dict create]
-  dict for {inst entry} $leaves {
-    lassign $entry pins chain
-    set late {}
-    foreach pin $pins {
-      lappend late [get_property [dict get $loop_pins $pin] arrival_max_rise]
-    }
-    lappend arrivals {*}$late
-    dict set leaf_span $inst [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  dict for {pin timer_pin} $loop_pins {
+    lappend arrivals [get_property $timer_pin arrival_max_rise]
   }
   set arrivals [lsort -real $arrivals]
   set quantile [lindex $arrivals [expr {int($anchor * ([llength $arrivals] - 1))}]]
   set high [expr {$quantile + $window * (1.0 - $anchor)}]
   set low [expr {$high - $window}]
-  set moved 0
-  dict for {inst span} $leaf_span {
-    lassign $span first last
-    if {$first >= $low && $last <= $high} {
-      continue
-    }
-    if {$first < $low && $last > $high} {
-      continue
-    }
-    set order [expr {$first < $low ? {{SL L} {L R}} : {{R L} {L SL}}}]
-    set done 0
-    foreach step $order {
-      lassign $step from to
-      foreach cell [lindex [dict get $leaves $inst] 1] {
-        set master [[$cell getMaster] getName]
-        if {[vt_of $master] ne $from} {
-          continue
-        }
-        set twin [vt_twin $master $to]
-        if {$twin eq ""} {
-          continue
-        }
-        replace_cell [get_cells [$cell getName]] $twin
-        dict incr swaps "$from to $to"
-        incr moved
-        set done 1
-        break
-      }
-      if {$done} {
-        break
-      }
-    }
+  set moved [trim_round $loop_leaves $spans $low $high]
+
+  set sum 0.0
+  foreach pin $register_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  puts [format "loop trim round %d: window %.1f to %.1f ps, %d swaps" $round $low $high $moved]
-  if {$moved == 0} {
+  set mean [expr {$sum / [llength $register_pins]}]
+  set macro_moved [trim_round $macro_leaves [leaf_spans $macro_leaves $macro_pins] $mean [expr {$mean + 20.0}]]
+  puts [format "trim round %d: loop window %.1f to %.1f ps, %d swaps; macro window from %.1f ps, %d swaps" \
+    $round $low $high $moved $mean $macro_moved]
+  if {$moved + $macro_moved == 0} {
     break
   }
 }
 set after_trim [figures]
 puts "after the trim: $after_trim"
 
+# Cells of the paths' data by name, read before any swap, since a swap
+# leaves the timer's paths stale. A path's pins include its launch clock's,
+# and the clock tree's cells and any cell that drives a clock net are left
+# out.
+proc path_cells {paths} {
+  set names [dict create]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[dict exists $names $name]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} {
+        continue
+      }
+      set clock [regexp {^clk(buf|pad)_} [$db_inst getName]]
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {!$clock} {
+        dict set names $name $inst
+      }
+    }
+  }
+  return $names
+}
+# Setup at SS
+# The cells on the worst path to each failing setup endpoint go to SLVT,
+# worst paths first, where every pin of the cell keeps 20 ps of hold slack.
+# Registers and clock gates stay as they are. SLVT leaks the most, and the
+# power ratios count leakage at SS, so the swaps stop at 1% of the
+# instances. The paths are timed again after each round, since a swap moves
+# the worst path of many endpoints at once.
+proc pin_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set setup_limit [expr {[llength [$block getInsts]] / 100}]
+set setup_swaps 0
+for {set round 1} {$round <= 4 && $setup_swaps < $setup_limit} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+  set failing [llength $paths]
+  # Candidates and their hold slack are read before the first swap, so that
+  # the timer is updated once a round rather than once a swap.
+  set candidates {}
+  dict for {name inst} [path_cells $paths] {
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|ICG)} $master] || [vt_of $master] ni {L R}} {
+      continue
+    }
+    set twin [vt_twin $master SL]
+    if {$twin ne "" && [pin_hold_slack $inst] >= 20.0} {
+      lappend candidates [list $inst $twin]
+    }
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    if {$setup_swaps >= $setup_limit} {
+      break
+    }
+    replace_cell {*}$candidate
+    incr swapped
+    incr setup_swaps
+  }
+  puts [format "setup round %d: %d failing paths, %d cells to SLVT; setup WNS %s ps" $round $failing \
+    $swapped [sta::format_time [sta::worst_slack_cmd max] 1]]
+  if {$swapped == 0} {
+    break
+  }
+}
+set after_setup [figures]
+puts "after the setup swaps: $after_setup"
+
 # Hold
-# The cells on each path that fails hold at either corner go one step slower (SLVT to LVT,
-# LVT to RVT) where every pin of the cell keeps 40 ps of setup slack.
-# Registers and clock gates stay as they are. A cell swapped here that lies
-# on a failing setup path afterwards goes back, as in placement's RVT
-# recovery, since a pin's slack is read before the swaps ahead of it.
+# The cells on each path that fails hold at either corner go one step
+# slower (SLVT to LVT, LVT to RVT) where every pin of the cell keeps 40 ps
+# of setup slack. Registers and clock gates stay as they are. A cell
+# swapped here that lies on a failing setup path afterwards goes back, as in
+# placement's RVT recovery, since a pin's slack is read before the swaps
+# ahead of it.
 proc pin_setup_slack {inst} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $inst] {
@@ -219,25 +349,11 @@ proc pin_setup_slack {inst} {
   }
   return $worst
 }
-# Cells of the paths by name, read before any swap, since a swap leaves the
-# timer's paths stale
-proc path_cells {paths} {
-  set names [dict create]
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst ne "NULL"} {
-        dict set names [get_full_name $inst] $inst
-      }
-    }
-  }
-  return $names
-}
 set hold_swaps [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   set failing [llength $paths]
-  set swapped 0
+  set candidates {}
   dict for {name inst} [path_cells $paths] {
     set master [get_property $inst ref_name]
     set vt [vt_of $master]
@@ -245,9 +361,13 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set twin [vt_twin $master [dict get {SL L L R} $vt]]
-    if {$twin eq "" || [pin_setup_slack $inst] < 40.0} {
-      continue
+    if {$twin ne "" && [pin_setup_slack $inst] >= 40.0} {
+      lappend candidates [list $name $inst $master $twin]
     }
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate name inst master twin
     replace_cell $inst $twin
     dict set hold_swaps $name $master
     incr swapped
@@ -279,19 +399,21 @@ write_db $build/eco.odb
 set report [open $reports/eco.txt w]
 puts $report "Post-route ECO of cuesta_iq by threshold voltage, written by flow/eco_vt.tcl"
 puts $report ""
-puts $report [format "%-30s %12s %12s %12s" "" "routed" "loop trim" "after ECO"]
-foreach label {"setup WNS at SS (ps)" "setup TNS at SS (ps)" "hold WNS at FF (ps)" "hold TNS at FF (ps)" \
+puts $report [format "%-30s %12s %12s %12s %12s" "" "routed" "loop trim" "setup" "hold, last"]
+foreach label {"setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)" \
                  "loop clock skew at SS (ps)" "loop clock skew at FF (ps)"} \
-        old $before mid $after_trim new $after {
-  puts $report [format "%-30s %12s %12s %12s" $label $old $mid $new]
+        old $before mid $after_trim set $after_setup new $after {
+  puts $report [format "%-30s %12s %12s %12s %12s" $label $old $mid $set $new]
 }
 puts $report ""
 puts $report [format "loop window         %.1f ps at SS, %.1f to %.1f ps in the last round" $window $low $high]
+puts $report [format "macro window        %.1f to %.1f ps at SS in the last round (%d macro clock pins)" $mean [expr {$mean + 20.0}] [dict size $macro_pins]]
 set clock_swaps 0
 dict for {kind count} $swaps {
   incr clock_swaps $count
 }
 set kinds [lmap {kind count} [lsort -stride 2 [dict get $swaps]] {format "%d %s" $count $kind}]
 puts $report "clock cells swapped $clock_swaps[expr {$clock_swaps > 0 ? " ([join $kinds {, }]; SL is SLVT, L LVT, R RVT)" : ""}]"
+puts $report "setup cells to SLVT $setup_swaps (at most $setup_limit)"
 puts $report "hold cells slower   $hold_kept"
 close $report

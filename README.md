@@ -198,7 +198,7 @@ took 12 minutes on a877544 (16 minutes on 58cd265).
 | `make floorplan`, `grid`, `scan` | floorplan, power grid and scan flops, each a saved database |
 | `make place` | `build/cuesta_iq/placed.odb`, timing and summary reports, a picture |
 | `make stitch`, `cts`, `route` | scan chains and their list, the balanced clock tree with its hold and setup repair, global routing, repair on the global routes and a second global route, detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 16 by default) |
-| `make eco` | `eco.odb`, which `final` and the views read; by default the routed database unchanged, since the ECO's route runs out of memory, and with `ECO=1` hold, slew and capacitance repair on the extracted routes, rerouting what it touched |
+| `make eco` | `eco.odb`, which `final` and the views read: by default threshold-voltage swaps on the extracted routes, which move no wire (the loop's clock leaves trimmed into a 14 ps window, cells of the worst setup paths to SLVT up to 1% of the instances, cells of failing hold paths one threshold slower); with `ECO=1` instead hold, slew and capacitance repair, rerouting what it touched, whose route runs out of memory |
 | `make final views` | `final.odb`, `final.gds` and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
 | `make signoff` | the release: every result from a clean checkout, the whole sign-off, then the own checks |
 | `make scan-shift`, `four-state`, `power-ratios`, `bist-netlist` | the own netlist simulations (`NETLIST=` another netlist, `BIST_FAULT=` a stuck-at macro cell) |
