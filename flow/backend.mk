@@ -78,7 +78,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl $(FLOW_SETUP)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 else
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
-	CORNERS="$(BACKEND_CORNERS)" $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
+	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=extract $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt_extract.log; exit 1)
+	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=swap $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 endif
 

@@ -1,20 +1,30 @@
 # Post-route ECO of cuesta_iq by threshold voltage alone: the wakeup loop's
-# clock leaves, setup, then hold, on the routed database's extracted wires
+# clock leaves, setup, then hold, on the routed database's extracted wires,
+# one step a session (ECO_STEP)
 # An LVT, RVT and SLVT cell of one kind share their outline and pins, so a
 # swap between them changes no wire and the routes stand as they are.
+# The extraction runs in a session of its own, which writes the SPEF and no
+# database: extract_parasitics rewrites the routed wires in memory, and a
+# database written after it lost 72 wires and vias in the GDS.
+set step $::env(ECO_STEP)
 read_db $::env(BUILD_DIR)/routed.odb
 source flow/setup.tcl
-source scripts/clock_skew.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 # Parasitics
 # The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_vt.spef
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco_vt.spef
+  exit
+} elseif {$step ne "swap"} {
+  error "ECO_STEP is $step, not extract or swap"
+}
+source scripts/clock_skew.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $build/eco_vt.spef
 }
