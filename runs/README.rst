@@ -351,6 +351,16 @@ them.
      - 27 (router, 158 after ten passes); 2 LVS shorts; signoff drc passes
      - 114,012 placed, 120,475 final
      - 13,121.0 synthesized
+   * - 034
+     - f9e4a0e (flow of e3ddfa9), no RTL change; repair on the first global routes to 80% of the slew and capacitance limits, clock routes through the keep-out not given back, detoured critical nets given back their first routes, threshold-voltage ECO on the routed database
+     - run 033's clock tree and first global routes; repair and second global route, detailed routing, ECO, final database, GDS, views; ``signoff run --record`` and the own checks
+     - -317.0 (repaired), -435.8 (extracted, routed), -408.0 (extracted after the ECO, SS), -46.5 (TT)
+     - -160.6 (repaired), -302.3 (extracted, routed), -190.8 (after the ECO, SS)
+     - -51.7 at FF (repaired), -58.6 (extracted, routed), -54.2 at FF (after the ECO)
+     - 130 after repair (thirty iterations)
+     - 43 (router, 112 after ten passes); 1 LVS short; signoff drc passes
+     - 114,012 placed, 121,787 final
+     - 13,121.0 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -361,5 +371,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``, ``034_route_detours.rst``.
 Pictures are in ``images/``.

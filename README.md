@@ -10,14 +10,16 @@ placed standard cells and eight 64 x 64 payload macros.
 
 ![placed layout](runs/images/place_032.png)
 
-The picture is the placement of runs 032 and 033, which share it.
+The picture is the placement of runs 032 to 034, which share it.
 
-**Status: not signed off.** Run 033 (RTL of f9e4a0e, flow of cfbad7a) is
-the last routed database, recorded in `runs/033_clock_routes.rst` with
-sign-off excerpts in `runs/033_signoff.txt`. `signoff run --record` on that
-build ended SIGNOFF FAIL: clocks failed only on its stale pending row (now
-removed, every clock item passes), drc passes, and routing, lvs, slack,
-electrical and goals are open, each listed in `signoff/pending`. Release
+**Status: not signed off.** Run 034 (RTL of f9e4a0e, flow of e3ddfa9) is
+the last routed database, recorded in `runs/034_route_detours.rst` with
+sign-off excerpts in `runs/034_signoff.txt`. `signoff run --record` on that
+build ended SIGNOFF FAIL: clocks fails on clock slew at TT (179.7 ps
+against 60 ps on 5 register pins of a field-clock leaf beside the
+keep-out, which runs 030 and 033 passed), drc passes, and routing, lvs,
+slack, electrical and goals are open, each listed in `signoff/pending`,
+where clocks now has a row as well. Release
 1.0 (tag `v1.0` on ab4c965) is run 030, on an older RTL (see Release 1.0),
 and it is not signed off either.
 
@@ -33,48 +35,54 @@ section "Pipeline"), and each group loads its own copy of the prepare
 registers' valid bits, port and source tags and of the mask cancel.
 
 The layout keeps each clock-tree buffer on its loads' side of a payload
-macro, routes the first global routes with thirty overflow iterations so
-that repair sizes the nets on their detours round the keep-out, and gives
-the clock nets back the routes that they had before the overflow
-iterations. The detailed router leaves 27 violations after sixteen passes,
-signoff's sampled DRC and every clock check pass, and LVS finds two shorts
-between signal nets. Setup at SS is -488.9 ps and hold at FF -12.9 ps;
-3,124 pins break the slew limit, because the route after each repair moves
-the nets it sized, and the post-route ECO's detailed route, which would
-repair them on the extracted routes, does not fit in memory. The die is
-34,740 um2 at the specification's 46% starting utilization, over the
+macro and routes the global routes with thirty overflow iterations. Repair
+on the first global routes works to 80% of the slew and capacitance
+limits; after the second route, the clock nets and the critical nets that
+the overflow iterations detoured get back their routes from before them,
+unless those cross the keep-out. A post-route ECO then swaps threshold
+voltages only, which moves no wire: it trims the loop's clock leaves and
+the macros' clock pins, moves the cells of the worst setup paths to SLVT
+and slows cells of failing hold paths. The detailed router leaves 43
+violations, all at the keep-out's edges but one, signoff's sampled DRC
+passes and LVS finds one short between signal nets. Setup at SS is -408.0
+ps (TNS -190.8 ns) and hold at FF -54.2 ps; 640 pins break the slew limit
+and 8 the capacitance limit. The root and prepare clocks' level-0 nets,
+whose first routes cross the keep-out, keep routes three to four times
+their span, which costs clock slew, hold and the loop's clock skew (47.3
+ps). The die
+is 34,740 um2 at the specification's 46% starting utilization, over the
 33,000 um2 limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -488.9 ps with extracted wires on the routed database without the ECO (3,558 endpoints, TNS -523.2 ns), -110.1 ps at TT; -30.6 ps placed (run 032's placement), -136.3 ps after the clock tree, -485.4 ps on the first global routes and -412.4 ps on the repaired routes (run 033); run 030: -377.5 ps | 033 (f9e4a0e, cfbad7a), signoff slack |
-| hold at FF | WNS >= 0 | -12.9 ps at FF (52 endpoints, worst a BIST address into a payload macro), -13.4 ps at SS and -7.4 ps at TT with extracted wires; -17.0 ps after the clock tree with 1,505 hold cells (run 033); run 030: -37.8 ps at FF | 033 (f9e4a0e, cfbad7a), signoff slack |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -408.0 ps with extracted wires after the threshold-voltage ECO (2,130 endpoints, TNS -190.8 ns), -46.5 ps at TT; -435.8 ps on the routed database before the ECO, -317.0 ps on the repaired global routes; the placement, the clock tree and the first global routes are run 033's (-30.6, -136.3 and -485.4 ps); run 030: -377.5 ps (TNS -282.1 ns), run 033: -488.9 ps | 034 (f9e4a0e, e3ddfa9), signoff slack |
+| hold at FF | WNS >= 0 | -54.2 ps at FF (264 endpoints, worst a dispatch register into the allocation registers), -52.7 ps at SS and -49.4 ps at TT with extracted wires, after the ECO; -51.7 ps on the repaired global routes, where the root and prepare clocks' level-0 nets run round the keep-out; run 030: -37.8 ps, run 033: -12.9 ps | 034 (f9e4a0e, e3ddfa9), signoff slack |
 | full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of f9e4a0e (signoff bench) |
-| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on the synthesized netlist of runs 032 and 033 | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 033) |
+| dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on the synthesized netlist of runs 032 to 034 | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 034) |
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of f9e4a0e (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 6.9% in the final database (8,277 of 120,475), 7.3% placed | 033 (f9e4a0e, cfbad7a), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 033 (f9e4a0e, cfbad7a), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps; signoff clocks passes on the routed database | 033 (f9e4a0e, cfbad7a), `flow/cts.tcl` report, signoff clocks |
-| clock skew across the loop's registers | 20 ps (timing budget) | 28.2 ps at SS and 19.3 ps at FF over 2,084 registers in the final database, 27.8 ps at SS after the clock tree (run 030: 22.7 ps), a listed miss | 033 (f9e4a0e, cfbad7a), `scripts/clock_skew.tcl` |
+| SLVT share of instances | 25% at most | 7.9% in the final database (9,578 of 121,787, of them 1,262 and 60 from the ECO), 7.3% placed | 034 (f9e4a0e, e3ddfa9), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 034 (f9e4a0e, e3ddfa9), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps (run 033's tree, which run 034 reuses); on run 034's final database signoff's port-register skew passes and its clock slew fails (above) | 033 and 034 (f9e4a0e, cfbad7a and e3ddfa9), `flow/cts.tcl` report, signoff clocks |
+| clock skew across the loop's registers | 20 ps (timing budget) | 47.3 ps at SS and 43.9 ps at FF over 2,084 registers in the final database on its extracted wires (73.7 ps before the ECO's trim), 45.5 ps at SS on the placement estimate that earlier runs used (run 030: 22.7 ps, run 033: 28.2 ps; run 033 on extracted wires: 42.6 ps), a listed miss | 034 (f9e4a0e, e3ddfa9), `scripts/clock_skew.tcl` |
 | die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 033 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
-| utilization at the floorplan | 46% | 45.96% | 033 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| die aspect | 1.6:1 | 1.599:1 | 033 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 033's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 25 shorts of five nets with the blockage, up to 2.3 um inside its west edge and at its east edge | 033 (f9e4a0e, cfbad7a), `scripts/check_floorplan.tcl`, route_drc.rpt |
-| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 120,475 in the final database (run 033), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 033 (f9e4a0e, cfbad7a), signoff size, `scripts/cell_mix.tcl` |
-| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 033 (f9e4a0e, cfbad7a), `make scan-shift` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 12.0%, `quarter_mix` 49.1% (the fixed-rate `quarter` 50.7%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 033 (f9e4a0e, cfbad7a), `make power-ratios` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 033 (f9e4a0e, cfbad7a), `make four-state` |
-| static IR drop | 2.4% at full load | 1.36% on VDD and 1.47% on VSS (signoff ir passes), with the feed points of the current die's bumps | 033 (f9e4a0e, cfbad7a), signoff ir |
-| routing, DRC, LVS | clean | 27 router violations after sixteen optimization passes (158 after ten; repaired global routes: 155 overflow after thirty iterations), signoff routing 3 of 9 items, signoff drc passes (sampled windows), LVS 2 shorts between signal nets; run 030: 143, none judged and 14 | 033 (f9e4a0e, cfbad7a) |
+| utilization at the floorplan | 46% | 45.96% | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| die aspect | 1.6:1 | 1.599:1 | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 034's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 39 shorts and 2 spacing markers of signal nets with the blockage, within 1.7 um of its west and east edges | 034 (f9e4a0e, e3ddfa9), `scripts/check_floorplan.tcl`, route_drc.rpt |
+| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 121,787 in the final database (run 034), over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes | 034 (f9e4a0e, e3ddfa9), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 034 (f9e4a0e, e3ddfa9), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 12.5%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.7%, 45.4% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 034 (f9e4a0e, e3ddfa9), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 034 (f9e4a0e, e3ddfa9), `make four-state` |
+| static IR drop | 2.4% at full load | 1.34% on VDD and 1.48% on VSS (signoff ir passes), with the feed points of the current die's bumps | 034 (f9e4a0e, e3ddfa9), signoff ir |
+| routing, DRC, LVS | clean | 43 router violations after sixteen optimization passes (112 after ten; repaired global routes: 130 overflow after thirty iterations), signoff routing 3 of 12 items, signoff drc passes (sampled windows), LVS 1 short between signal nets; run 030: 143, none judged and 14 | 034 (f9e4a0e, e3ddfa9) |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
 design, bench, coverage (743 of 743 lines and 262 of 262 branches) and
 mutant checks (27 of the 30 mutants of the whole design caught, 16 of the
-20 on control, one more proved equivalent), all on the RTL of f9e4a0e. In run 033, signoff's size,
+20 on control, one more proved equivalent), all on the RTL of f9e4a0e. In run 034, signoff's size,
 structure, placement, equiv, grid, rtl, gatesim, power, macros, crossings,
-parasitics, corners, ir, drc, clocks, sdc, constrained and exceptions
+parasitics, corners, ir, drc, sdc, constrained and exceptions
 checks passed on the final database, GDS and synthesized netlist, and the
 project's scan shift, four-state, memory BIST, clock-gating, SLVT,
 floorplan and timing-model checks passed on the final netlist, views and
@@ -93,17 +101,17 @@ keeps the bench from looking inside the design, so these stand as listed
 survivors. What is open is listed in `signoff/pending`, each row with its
 figure and cause.
 
-Next steps, from run 033. Clock nets should get back only routes from
-before the overflow iterations that stay off the keep-out's gcells: the
-router's last 25 violations are such clock routes inside its edges. Repair
-must reach routes that no later route replans: each repair here sizes nets
-that the next global route detours again, the router's incremental mode
-stops with GRT-0183, and the ECO's detailed route on the extracted routes
-must fit in memory. The loop's clock skew is one leaf of port 0's schedule
-flops about 25 ps early, which the tree's padding passes leave; a padding
-that converges, rather than more passes, is needed. For setup, the worst
-path runs from port 0's schedule into the history's held mask through
-group 0's grant logic, on a net detoured after repair.
+Next steps, from run 034. The seven clock nets whose routes without
+overflow iterations cross the keep-out need direct routes round it: their
+drivers sit at its edge and their loads west and east of it inside its
+band, so a route along its south edge is about 90 um, where the router's
+overflow iterations give 245 and 312 um; moving the loads out of the band
+in the clock tree, or routing these nets before the rest, would give that.
+Group 0's grant net of port 1 joins cells west and east of the keep-out
+inside its band and carries the worst setup path; its cells should not
+straddle the keep-out. The critical nets given back their first routes
+leave the router's shorts at the keep-out's edges, in the gcells that it
+covers only in part.
 
 Known weaknesses:
 
@@ -119,12 +127,16 @@ Known weaknesses:
 - The lockstep simulation of the two-cycle allocation against the previous
   RTL kept the ring idle, so FMA binding mode 1, BIST and disabled load
   speculation were covered there only by the bench.
-- The ECO's detailed route runs out of memory on this machine (run 028b
-  with the timing graph beside it at 48.9 GB, run 029 alone at 48.6 GB
-  with 14 threads and 47.6 GB with 8), so the stage is off by default and
-  its repairs never reached a database; runs 030 to 033 were not tried
-  with it. The cause of the growth was not
-  found.
+- The repair ECO's detailed route runs out of memory on this machine (run
+  028b with the timing graph beside it at 48.9 GB, run 029 alone at 48.6
+  GB with 14 threads and 47.6 GB with 8), so the default ECO changes
+  threshold voltages only and repairs no slew, capacitance or hold by
+  buffering; runs 030 to 034 were not tried with the repair ECO. The cause
+  of the growth was not found.
+- The loop skew check read the final database's clock wires from the
+  placement estimate up to run 033 (run 033: 28.2 ps, 42.6 ps on its
+  extracted wires), so the figures of runs 030 to 033 are estimates; it
+  reads the final SPEF from run 034 on.
 - The spread after placement holds the keep-out's ring at 40% (run 030),
   but has no partial blockage in the macro channels, which fill like the
   rest of the core.
@@ -188,7 +200,7 @@ the floorplan and scan check, `signoff run --early` on the placed database,
 the share of flops behind clock gates and the directed protocol cases (about
 25 s at four threads, nearly all of it the Verilator build). `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
-took 12 minutes on a877544 (16 minutes on 58cd265).
+took 12 minutes on 5e2640d.
 
 ## Building
 
