@@ -5,7 +5,7 @@
 # swap between them changes no wire and the routes stand as they are.
 # The extraction runs in a session of its own, which writes the SPEF and no
 # database: extract_parasitics rewrites the routed wires in memory, and a
-# database written after it lost 72 wires and vias in the GDS.
+# database written after it streams to a GDS with wires and vias missing.
 set step $::env(ECO_STEP)
 read_db $::env(BUILD_DIR)/routed.odb
 source flow/setup.tcl

@@ -1,7 +1,7 @@
 Run 034: repair margins, detoured nets given back their first routes, and a threshold-voltage ECO
 =================================================================================================
 
-Run 034 lays out the RTL of f9e4a0e again, on the flow of 5e2640d. Run
+Run 034 lays out the RTL of f9e4a0e again, on the flow of e3ddfa9. Run
 033 was still worse than run 030 on setup, slew, capacitance and the loop
 clock skew, and this run goes after the causes found in its database. The
 clock tree and the first global routes are run 033's, whose inputs did
@@ -33,7 +33,7 @@ leaves (555 to 558 ps).
 keep-out's south edge. Its first global route ran 75 um along that edge;
 after the overflow iterations of the second route it went by the die's
 north edge, over 400 um, and carried 49 fF at 417 ps of slew on run 033's
-worst path. On run 034's first repaired routes (below), 633 signal nets
+worst path. On the repaired routes of run 034a (below), 633 signal nets
 were routed over twice their half perimeter plus 20 um.
 
 Changes
@@ -47,7 +47,7 @@ Changes
 * **Clock routes through the keep-out** (d9e2034). A clock net whose
   route without overflow iterations covers a gcell wholly inside the
   keep-out on M1 to M6 keeps its route with overflow iterations: 7 nets,
-  among them the root and prepare clocks' level-0 nets, whose returned
+  among them the root and prepare clocks' level-0 nets. Such returned
   routes made 25 of run 033's 27 router violations. 366 other clock nets
   got their first routes back.
 * **Detoured critical nets** (11e3ac8). Every net on the worst path to a
@@ -60,13 +60,14 @@ Changes
   keep-out's band, whose first route runs through the keep-out: 372 um on
   the repaired routes, where it carries the worst path (38.7 fF, 328 ps of
   slew).
-* **Threshold-voltage ECO** (5db3852, 5e2640d). LVT, RVT and SLVT cells of
+* **Threshold-voltage ECO** (5db3852, 5e2640d, e3ddfa9). LVT, RVT and SLVT cells of
   one kind share outline and pins, so ``flow/eco_vt.tcl`` changes no wire.
   On the routed database's extracted wires it trims each loop leaf into a
   14 ps window and each macro clock pin to 0 to 20 ps after the registers'
   mean, by swapping the leaf's own chain of tree cells, moves the cells of
   the worst setup paths to SLVT up to 1% of the instances, and slows the
-  cells of failing hold paths one threshold. It is the default ECO now;
+  cells of failing hold paths one threshold. Its extraction runs in a
+  session of its own that writes no database. It is the default ECO now;
   ``ECO=1`` still selects the repair and route of ``flow/eco.tcl``.
 * **Loop skew check** (5db3852). ``scripts/clock_skew.tcl`` reads the
   final database's SPEF in ``make own-checks``.
@@ -156,8 +157,8 @@ Sign-off
 --------
 
 ``signoff run signoff/cuesta_iq.toml --record`` ran on the build in the
-project's checkout from 08:19 to 09:09 (50 minutes), beside the views and the own
-checks (``make views``, then ``make own-checks``). It ended::
+project's checkout from 08:19 to 09:09 (50 minutes), beside the views
+and the own checks (``make views``, then ``make own-checks``). It ended::
 
    SIGNOFF FAIL cuesta_iq (not signed off): 22 passed; failed: clocks;
    open: routing, lvs, slack, electrical, goals; not applicable: frozen,
@@ -165,9 +166,10 @@ checks (``make views``, then ``make own-checks``). It ended::
 
 A first sign-off of this build, on the ECO's first database, was stopped
 at 08:08 after drc had failed on the GDS (72 wires and vias missing, and
-thousands of markers of rules that stock blocks keep); that database had
-been written after the extraction (e3ddfa9). The figures below are the
-second run's, on the database of e3ddfa9.
+thousands of markers of rules that stock blocks keep). That database had
+been written by the session that extracted the routes, which e3ddfa9
+splits in two. The figures below are the second run's, on the database of
+e3ddfa9.
 
 .. list-table::
    :header-rows: 1
@@ -242,43 +244,44 @@ What failed or went unchecked
 
 Against run 030, this run is better on routing (43 violations against
 143), LVS (1 short against 14), slew (640 pins against 2,694) and setup
-TNS (-190.8 ns against -282.1), passes drc, and equals it on
-the quarter-rate power ratio (49.4%). It fails signoff clocks, which runs 030 and 033 passed: clock slew
-reaches 179.7 ps at TT against 60 ps on 5 register clock pins of a field-
-clock leaf of group 1 beside the keep-out, one of the seven clock nets
-that no longer get their first routes back. It is worse on setup WNS (-408.0 ps
-against -377.5 at SS, -46.5 against -24.0 at TT), on hold (-54.2 ps
-against -37.8), on capacitance (8 pins against 4), on the idle power ratio
-(12.5% against 12.0%, under its 15% limit) and on the loop clock skew
-(45.5 ps on the estimate that run 030's 22.7 ps was read on). Against run
-033 it is better on setup, slew, capacitance and LVS, and worse on hold,
-routing and the loop skew. Issue 30's layout part is therefore still not
-met.
+TNS (-190.8 ns against -282.1), passes drc, and equals it on the
+quarter-rate power ratio (49.4%). It fails signoff clocks, which runs 030
+and 033 passed: clock slew reaches 179.7 ps at TT against 60 ps on 5
+register clock pins of a field-clock leaf of group 1 beside the keep-out,
+one of the seven clock nets that no longer get their first routes back.
+It is worse on setup WNS (-408.0 ps against -377.5 at SS, -46.5 against
+-24.0 at TT), on hold (-54.2 ps against -37.8), on capacitance (8 pins
+against 4), on the idle power ratio (12.5% against 12.0%, under its 15%
+limit) and on the loop clock skew (45.5 ps on the estimate that run 030's
+22.7 ps was read on). Against run 033 it is better on setup, slew,
+capacitance and LVS, and worse on clocks, hold, routing and the loop
+skew. Issue 30's layout part is therefore still not met.
 
 The causes, as far as this run's database shows them:
 
 * Clock slew, hold and the loop skew: the seven clock nets whose first
-  routes cross the keep-out, among them the root and prepare clocks'
-  level-0 nets. The
-  keep-out rule took their router shorts away, and with them the direct
-  routes, which crossed the keep-out. Their drivers sit at its south edge
-  and their loads west and east of it inside its band; the overflow
-  iterations route them 245 and 312 um. The ECO's trim moves a leaf by a
-  few ps a swap and ran out of twins in the chains at 47.3 ps.
+  routes cross the keep-out. The keep-out rule took their router shorts
+  away, and with them their direct routes. The root and prepare clocks'
+  level-0 drivers sit at the keep-out's south edge and their loads west
+  and east of it inside its band; the overflow iterations route them 245
+  and 312 um, and group 1 entry 4's field-clock leaf 268 um. The ECO's
+  trim moves a leaf by a few ps a swap and stopped at 47.3 ps with chains
+  out of twins.
 * Setup: group 0's grant net of port 1, whose cells sit west and east of
   the keep-out inside its band. Its first route crosses the keep-out, so
   it keeps its detour (372 um on the repaired routes). Its neighbour of
   port 0 runs along the keep-out's south edge and got its first route
   back.
-* Routing: the critical nets given back their first routes run through
-  the keep-out's edge gcells, which it covers in part, and the detailed
-  router leaves 39 shorts and 2 spacing markers with the blockage there.
+* Routing: 39 shorts and 2 spacing markers of signal nets with the
+  keep-out's blockage at its west and east edges, in gcells that it
+  covers in part. Whether these nets are among the 39 given back their
+  first routes was not checked.
 
 The next run should route the seven clock nets round the keep-out
 directly (their loads moved out of its band in the clock tree, or the nets
 routed before the rest), keep the cells of the grant nets on one side of
-it, and give back only first routes that stay clear of the keep-out's
-edge gcells.
+it, and find whether the router's shorts at the keep-out's edges come
+from the given-back first routes.
 
 Not run: ``signoff run --release``, a ``make signoff`` from a clean
 checkout, and the repair ECO (``ECO=1``). The placement, the clock tree and

@@ -15,9 +15,9 @@ The picture is the placement of runs 032 to 034, which share it.
 **Status: not signed off.** Run 034 (RTL of f9e4a0e, flow of e3ddfa9) is
 the last routed database, recorded in `runs/034_route_detours.rst` with
 sign-off excerpts in `runs/034_signoff.txt`. `signoff run --record` on that
-build ended SIGNOFF FAIL: clocks fails on clock slew at TT (179.7 ps
+build ended SIGNOFF FAIL: clocks failed on clock slew at TT (179.7 ps
 against 60 ps on 5 register pins of a field-clock leaf beside the
-keep-out, which runs 030 and 033 passed), drc passes, and routing, lvs,
+keep-out; runs 030 and 033 passed it), drc passes, and routing, lvs,
 slack, electrical and goals are open, each listed in `signoff/pending`,
 where clocks now has a row as well. Release
 1.0 (tag `v1.0` on ab4c965) is run 030, on an older RTL (see Release 1.0),
@@ -43,13 +43,13 @@ unless those cross the keep-out. A post-route ECO then swaps threshold
 voltages only, which moves no wire: it trims the loop's clock leaves and
 the macros' clock pins, moves the cells of the worst setup paths to SLVT
 and slows cells of failing hold paths. The detailed router leaves 43
-violations, all at the keep-out's edges but one, signoff's sampled DRC
+violations, all at the keep-out's edges, signoff's sampled DRC
 passes and LVS finds one short between signal nets. Setup at SS is -408.0
 ps (TNS -190.8 ns) and hold at FF -54.2 ps; 640 pins break the slew limit
-and 8 the capacitance limit. The root and prepare clocks' level-0 nets,
-whose first routes cross the keep-out, keep routes three to four times
-their span, which costs clock slew, hold and the loop's clock skew (47.3
-ps). The die
+and 8 the capacitance limit. Seven clock nets whose first routes cross
+the keep-out, among them the root and prepare clocks' level-0 nets, keep
+routes three to four times their span, which costs clock slew, hold and
+the loop's clock skew (47.3 ps). The die
 is 34,740 um2 at the specification's 46% starting utilization, over the
 33,000 um2 limit.
 
@@ -64,7 +64,7 @@ is 34,740 um2 at the specification's 46% starting utilization, over the
 | flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 034 (f9e4a0e, e3ddfa9), `scripts/clock_gated_flops.py` |
 | port registers near the mean clock arrival | within 5% of the period (signoff) | -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps (run 033's tree, which run 034 reuses); on run 034's final database signoff's port-register skew passes and its clock slew fails (above) | 033 and 034 (f9e4a0e, cfbad7a and e3ddfa9), `flow/cts.tcl` report, signoff clocks |
 | clock skew across the loop's registers | 20 ps (timing budget) | 47.3 ps at SS and 43.9 ps at FF over 2,084 registers in the final database on its extracted wires (73.7 ps before the ECO's trim), 45.5 ps at SS on the placement estimate that earlier runs used (run 030: 22.7 ps, run 033: 28.2 ps; run 033 on extracted wires: 42.6 ps), a listed miss | 034 (f9e4a0e, e3ddfa9), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 033 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
+| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 034 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
 | utilization at the floorplan | 46% | 45.96% | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
 | die aspect | 1.6:1 | 1.599:1 | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
 | keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside, in run 034's final database; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 39 shorts and 2 spacing markers of signal nets with the blockage, within 1.7 um of its west and east edges | 034 (f9e4a0e, e3ddfa9), `scripts/check_floorplan.tcl`, route_drc.rpt |
@@ -102,16 +102,18 @@ survivors. What is open is listed in `signoff/pending`, each row with its
 figure and cause.
 
 Next steps, from run 034. The seven clock nets whose routes without
-overflow iterations cross the keep-out need direct routes round it: their
-drivers sit at its edge and their loads west and east of it inside its
-band, so a route along its south edge is about 90 um, where the router's
-overflow iterations give 245 and 312 um; moving the loads out of the band
-in the clock tree, or routing these nets before the rest, would give that.
+overflow iterations cross the keep-out need direct routes round it. The
+root and prepare clocks' level-0 drivers sit at its south edge and their
+loads west and east of it inside its band, so a route along that edge is
+about 90 um, where the router's overflow iterations give 245 and 312 um;
+moving the loads out of the band in the clock tree, or routing these nets
+before the rest, would give that.
 Group 0's grant net of port 1 joins cells west and east of the keep-out
 inside its band and carries the worst setup path; its cells should not
-straddle the keep-out. The critical nets given back their first routes
-leave the router's shorts at the keep-out's edges, in the gcells that it
-covers only in part.
+straddle the keep-out. The router's 39 shorts with the keep-out's
+blockage lie at its west and east edges, in gcells that it covers only in
+part; whether they come from the critical nets given back their first
+routes was not checked.
 
 Known weaknesses:
 
