@@ -289,6 +289,18 @@ proc path_cells {paths} {
   }
   return $names
 }
+# Worst slack over a cell's pins, slack_max for setup or slack_min for hold
+proc worst_pin_slack {inst property} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin $property]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Setup at SS
 # The cells on the worst path to each failing setup endpoint go to SLVT,
 # worst paths first, where every pin of the cell keeps 20 ps of hold slack.
@@ -296,16 +308,6 @@ proc path_cells {paths} {
 # power ratios count leakage at SS, so the swaps stop at 1% of the
 # instances. The paths are timed again after each round, since a swap moves
 # the worst path of many endpoints at once.
-proc pin_hold_slack {inst} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $inst] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 set setup_limit [expr {[llength [$block getInsts]] / 100}]
 set setup_swaps 0
 for {set round 1} {$round <= 4 && $setup_swaps < $setup_limit} {incr round} {
@@ -320,7 +322,7 @@ for {set round 1} {$round <= 4 && $setup_swaps < $setup_limit} {incr round} {
       continue
     }
     set twin [vt_twin $master SL]
-    if {$twin ne "" && [pin_hold_slack $inst] >= 20.0} {
+    if {$twin ne "" && [worst_pin_slack $inst slack_min] >= 20.0} {
       lappend candidates [list $inst $twin]
     }
   }
@@ -349,16 +351,6 @@ puts "after the setup swaps: $after_setup"
 # swapped here that lies on a failing setup path afterwards goes back, as in
 # placement's RVT recovery, since a pin's slack is read before the swaps
 # ahead of it.
-proc pin_setup_slack {inst} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $inst] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 set hold_swaps [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
@@ -371,7 +363,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set twin [vt_twin $master [dict get {SL L L R} $vt]]
-    if {$twin ne "" && [pin_setup_slack $inst] >= 40.0} {
+    if {$twin ne "" && [worst_pin_slack $inst slack_max] >= 40.0} {
       lappend candidates [list $name $inst $master $twin]
     }
   }
