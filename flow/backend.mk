@@ -28,7 +28,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stitched.odb flow/cts.tcl scripts/clock_ske
 	@cat $(FLOW_BUILD)/reports/cts.txt
 
 # Global route is saved on its own, so that routing experiments restart there.
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl flow/kit_rules.tcl $(FLOW_SETUP)
 	CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl > $(FLOW_LOGS)/global_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/global_route.log; exit 1)
 
 # Repair on the global routes, which then are planned again
@@ -44,7 +44,7 @@ ROUTE_THREADS := 14
 # Sixteen passes: the last violations, at the keep-out's corners, still fall
 # after the tenth, and a late pass takes three to ten minutes.
 ROUTE_ITERATIONS ?= 16
-$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl flow/kit_rules.tcl $(FLOW_SETUP)
 	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
@@ -73,7 +73,7 @@ $(FLOW_BUILD)/eco_repaired.odb: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(FLOW_SET
 # its route instead.
 ECO ?= vt
 ifeq ($(ECO),1)
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl flow/kit_rules.tcl $(FLOW_SETUP)
 	ECO_STEP=route $(call ECO_RUN,$(ECO_ROUTE_THREADS)) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 else

@@ -116,8 +116,11 @@ proc repair {} {
 # Route step
 proc route {} {
   global build reports
+  source flow/kit_rules.tcl
+  set lef_rules [tighten_kit_rules]
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/eco_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
+  restore_kit_rules $lef_rules
   check_placement
   if {![design_is_routed]} {
     error "some nets are left unrouted after the ECO"

@@ -37,13 +37,18 @@ if {$step eq "global"} {
   # round the keep-out).
   set_global_routing_layer_adjustment M2-M7 0.25
 
+  # Pin access, to the kit's spacing
+  source flow/kit_rules.tcl
+  set lef_rules [tighten_kit_rules]
+  pin_access
+  restore_kit_rules $lef_rules
+
   # Critical nets
   # The array's request vector and grant columns span the die, and planned
   # partly on M2 and M3 one such net showed 748 ps of wire delay (run 017).
   # The worst tenth of the nets by slack is routed first and layered by its
   # resistance, which took the global routes' setup from -1,008.5 to
   # -694.7 ps on run 017's tree for the same overflow.
-  pin_access
   file delete $reports/congestion.rpt
   global_route -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
     -congestion_report_file $reports/congestion.rpt -verbose
@@ -82,9 +87,13 @@ if {$step eq "global"} {
 # rule pins. The last iteration is a setting (ROUTE_ITERATIONS), so that a
 # congested design can end with its violations listed rather than run on
 # for hours: the first pass alone takes 45 minutes at 14 threads while the
-# global routes still overflow.
+# global routes still overflow. It works to the kit's spacing where the LEF
+# is looser (flow/kit_rules.tcl).
+source flow/kit_rules.tcl
+set lef_rules [tighten_kit_rules]
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
+restore_kit_rules $lef_rules
 if {![design_is_routed]} {
   write_db $build/routed_open.odb
   error "some nets are left unrouted, see routed_open.odb"
