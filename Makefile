@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/sims.mk
 
 # landing checks
-ci: bench flow-ci early check-gating protocol-cases
+ci: bench flow-ci early check-gating protocol-cases short-gaps-cases
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -42,6 +42,7 @@ own-checks:
 	$(MAKE) bist-netlist || status=1; \
 	$(MAKE) bist-netlist BIST_FAULT="1 0 37 13 1" || status=1; \
 	$(MAKE) abstract-check || status=1; \
+	$(MAKE) short-gaps || status=1; \
 	exit $$status
 
 # protocol models, outside CI

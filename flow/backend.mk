@@ -9,7 +9,7 @@ MODES := func shift mbist
 PIN_ORDER := $(foreach edge,north south east west,$(FLOW_BUILD)/pins_$(edge).txt)
 
 .PHONY: stitch cts route eco final views backend-clean
-.PHONY: pin-order abstract-check
+.PHONY: pin-order abstract-check short-gaps short-gaps-cases
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
@@ -145,6 +145,26 @@ abstract-check:
 	    { echo "FAIL  abstract $$corner: no verdict, see $(FLOW_LOGS)/abstract_$$corner.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# Short-edge gaps and V6 spacing on the whole die
+# The deck that sign-off runs misses these gaps and reads only a sample of
+# the die's windows. The check builds nothing, so run it after final.
+short-gaps:
+	mkdir -p $(FLOW_BUILD)/reports
+	$(KLAYOUT) -b -rd gds_file=$(FLOW_BUILD)/final.gds -rd report=$(FLOW_BUILD)/reports/short_gaps.txt -r scripts/short_gaps.py
+
+# The check against layouts that break each of its rules once, and their
+# twins at the kit's spacing
+GAP_CASES := $(FLOW_BUILD)/gap_cases
+short-gaps-cases:
+	$(KLAYOUT) -b -rd folder=$(GAP_CASES) -r scripts/short_gaps_cases.py
+	$(KLAYOUT) -b -rd gds_file=$(GAP_CASES)/good.gds -r scripts/short_gaps.py
+	if $(KLAYOUT) -b -rd gds_file=$(GAP_CASES)/bad.gds -r scripts/short_gaps.py > $(GAP_CASES)/bad.log 2>&1; then \
+	  echo "FAIL short-gaps passed a layout that breaks its rules"; exit 1; fi
+	for rule in M2.S.2 M2.S.5 M3.S.4 V6.S.1-2-3; do \
+	  grep -q "^FAIL $$rule: 1 gaps" $(GAP_CASES)/bad.log || { echo "FAIL short-gaps missed $$rule"; cat $(GAP_CASES)/bad.log; exit 1; }; \
+	done
+	@echo "PASS short-gaps finds each broken rule once and passes the twins"
 
 backend-clean:
 	rm -rf $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt $(FLOW_BUILD)/cts.odb \
