@@ -15,7 +15,7 @@ stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/routed.odb
 eco: $(FLOW_BUILD)/eco.odb
-final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 views: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(FLOW_BUILD)/sdc/$(mode).sdc) $(PIN_ORDER)
 
@@ -103,6 +103,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(PLATFORM_DIR)/KLayout/asap7.l
 	  -rd seal_file= -rd layer_map= -rd out_file=final.gds -rd tech_file=klayout.lyt \
 	  -rm $(FLOW_HOME)/util/def2stream.py > $(CURDIR)/$(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(CURDIR)/$(FLOW_LOGS)/gds.log; exit 1)
 	$(KLAYOUT) -zz -rd gds_file=$@ -rd def_file=$(FLOW_BUILD)/final.def -r flow/gds_vias.py
+
+# Picture of the routed layout
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
+	$(KLAYOUT) -b -rd gds_file=$< -rd out_file=$@ -r flow/layout_image.py
 
 # Views
 # Netlist, parasitics, abstract and the slow timing model come from one
