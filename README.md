@@ -199,8 +199,9 @@ the Debian package `rumur`. `.ci/run` installs the Debian packages it uses.
 runs signoff's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint, macro and supply checks and
 the floorplan and scan check, `signoff run --early` on the placed database,
-the share of flops behind clock gates and the directed protocol cases (about
-25 s at four threads, nearly all of it the Verilator build). `.ci/run` installs the Debian
+the share of flops behind clock gates, the directed protocol cases (about
+25 s at four threads, nearly all of it the Verilator build) and the
+short-gap check on its own broken and legal layouts. `.ci/run` installs the Debian
 packages it needs and then calls it; a clean-clone run with an empty HOME
 took 12 minutes on 5e2640d.
 
@@ -213,11 +214,12 @@ took 12 minutes on 5e2640d.
 | `make place` | `build/cuesta_iq/placed.odb`, timing and summary reports, a picture |
 | `make stitch`, `cts`, `route` | scan chains and their list, the balanced clock tree with its hold and setup repair, global routing, repair on the global routes and a second global route, detailed routing (`ROUTE_ITERATIONS=` the detailed router's last iteration, 16 by default) |
 | `make eco` | `eco.odb`, which `final` and the views read: by default threshold-voltage swaps on the extracted routes, which move no wire (the loop's clock leaves trimmed into a 14 ps window, cells of the worst setup paths to SLVT up to 1% of the instances, cells of failing hold paths one threshold slower); with `ECO=1` instead hold, slew and capacitance repair, rerouting what it touched, whose route runs out of memory |
-| `make final views` | `final.odb`, `final.gds` and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
+| `make final views` | `final.odb`, `final.gds`, a picture of its wires (`final.png`) and the hand-off views (netlist, SPEF, abstract, timing models, SDC) |
 | `make signoff` | the release: every result from a clean checkout, the whole sign-off, then the own checks |
 | `make scan-shift`, `four-state`, `power-ratios`, `bist-netlist` | the own netlist simulations (`NETLIST=` another netlist, `BIST_FAULT=` a stuck-at macro cell) |
 | `make protocol-cases` | the directed protocol cases of `tests/cases` replayed on the RTL, each checked cycle by cycle (`PROTOCOL_CASES=` other case files) |
 | `make pin-order`, `abstract-check` | the pin order along each edge, and each timing model against the block's own timing, from the final database |
+| `make short-gaps` | gaps at short edges on M1 to M3 (the kit's S.2 to S.5) and V6 spacing, measured on the whole of `final.gds`, with each marker in `reports/short_gaps.txt` |
 | `make ci` | the landing checks above |
 | `make model` | the Murphi models of the load-wake, cancel and history rules |
 
