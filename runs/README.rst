@@ -361,6 +361,16 @@ them.
      - 43 (router, 112 after ten passes); 1 LVS short; signoff drc passes
      - 114,012 placed, 121,787 final
      - 13,121.0 synthesized
+   * - 035
+     - f9e4a0e (flow of 4d39e2a), no RTL change; pin access and detailed routing to the kit's V6 spacing (45 nm) and M2/M3 tip-to-side spacing (25 nm), a whole-die check of those gaps
+     - every stage from a clean build, final database, GDS; ``signoff run --record``, ``make short-gaps``; views and the other own checks not run
+     - -317.0 (repaired), -437.5 (extracted, routed), -408.2 (extracted after the ECO, SS), -39.6 (TT)
+     - -160.6 (repaired), -307.5 (extracted, routed), -193.7 (after the ECO, SS)
+     - -51.7 at FF (repaired), -57.4 (extracted, routed), -53.8 at FF (after the ECO)
+     - 130 after repair (thirty iterations)
+     - 43 (router, 152 after ten passes, none on V6); 1 LVS short; signoff drc fails on its draw (M4.S.2, V4.S.1-2-3 at one router marker); 3 M3.S.2 gaps whole-die, no V6 gap
+     - 114,012 placed, 121,787 final
+     - 13,121.0 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -371,5 +381,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``, ``034_route_detours.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``, ``034_route_detours.rst``, ``035_kit_spacing.rst``.
 Pictures are in ``images/``.

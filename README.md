@@ -10,18 +10,25 @@ placed standard cells and eight 64 x 64 payload macros.
 
 ![placed layout](runs/images/place_032.png)
 
-The picture is the placement of runs 032 to 034, which share it.
+**Status: not signed off.** Run 035 (RTL of f9e4a0e, flow of 4d39e2a) is
+the last routed database, built from a clean checkout and recorded in
+`runs/035_kit_spacing.rst` with sign-off excerpts in
+`runs/035_signoff.txt`. `signoff run --record` on that build ended
+SIGNOFF FAIL: drc failed on its sampled windows at one marker that the
+detailed router left, and routing, lvs, slack, clocks, electrical and
+goals are open, each listed in `signoff/pending` (drc now too). Its router works to the kit's V6 and M2/M3 tip-to-side
+spacing, and `make short-gaps` finds no V6 gap on the whole die, but 3
+M3 tip-to-side gaps and signoff's drc markers at one router violation
+are listed misses, and the views and own checks other than the gap check
+and the cell mix were not run on it. Release 1.0 (tag `v1.0` on ab4c965)
+is run 030, on an older RTL (see Release 1.0), and it is not signed off
+either.
 
-**Status: not signed off.** Run 034 (RTL of f9e4a0e, flow of e3ddfa9) is
-the last routed database, recorded in `runs/034_route_detours.rst` with
-sign-off excerpts in `runs/034_signoff.txt`. `signoff run --record` on that
-build ended SIGNOFF FAIL: clocks failed on clock slew at TT (179.7 ps
-against 60 ps on 5 register pins of a field-clock leaf beside the
-keep-out; runs 030 and 033 passed it), drc passes, and routing, lvs,
-slack, electrical and goals are open, each listed in `signoff/pending`,
-where clocks now has a row as well. Release
-1.0 (tag `v1.0` on ab4c965) is run 030, on an older RTL (see Release 1.0),
-and it is not signed off either.
+![routed layout](runs/images/route_035.png)
+
+The routed picture shows M2 to M7 of run 035's GDS, with the keep-out
+left of the middle. The placement picture above is that of runs 032 to
+035, which share it.
 
 The array is built from four groups of ten entries, each a column of the
 die. Every entry owns a row of the older entries of its port and forms its
@@ -42,25 +49,27 @@ the overflow iterations detoured get back their routes from before them,
 unless those cross the keep-out. A post-route ECO then swaps threshold
 voltages only, which moves no wire: it trims the loop's clock leaves and
 the macros' clock pins, moves the cells of the worst setup paths to SLVT
-and slows cells of failing hold paths. The detailed router leaves 43
-violations, all at the keep-out's edges, signoff's sampled DRC
-passes and LVS finds one short between signal nets. Setup at SS is -408.0
-ps (TNS -190.8 ns) and hold at FF -54.2 ps; 640 pins break the slew limit
-and 8 the capacitance limit. Seven clock nets whose first routes cross
-the keep-out, among them the root and prepare clocks' level-0 nets, keep
-routes three to four times their span, which costs clock slew, hold and
-the loop's clock skew (47.3 ps). The die
+and slows cells of failing hold paths. Pin access and the detailed route
+work to the kit's V6 and M2/M3 tip-to-side spacing, which the technology
+LEF leaves looser. In run 035 the detailed router leaves 43 violations,
+all at the keep-out's edges but three M3 tips against VDD, and LVS finds
+one short between signal nets. Setup at SS is -408.2 ps (TNS -193.7 ns)
+and hold at FF -53.8 ps; 684 pins break the slew limit and 8 the
+capacitance limit. Seven clock nets whose first routes cross the
+keep-out, among them the root and prepare clocks' level-0 nets, keep
+routes three to four times their span (run 034), which costs clock slew,
+hold and the loop's clock skew (46.0 ps at SS in run 035's ECO report). The die
 is 34,740 um2 at the specification's 46% starting utilization, over the
 33,000 um2 limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -408.0 ps with extracted wires after the threshold-voltage ECO (2,130 endpoints, TNS -190.8 ns), -46.5 ps at TT; -435.8 ps on the routed database before the ECO, -317.0 ps on the repaired global routes; the placement, the clock tree and the first global routes are run 033's (-30.6, -136.3 and -485.4 ps); run 030: -377.5 ps (TNS -282.1 ns), run 033: -488.9 ps | 034 (f9e4a0e, e3ddfa9), signoff slack |
-| hold at FF | WNS >= 0 | -54.2 ps at FF (264 endpoints, worst a dispatch register into the allocation registers), -52.7 ps at SS and -49.4 ps at TT with extracted wires, after the ECO; -51.7 ps on the repaired global routes, where the root and prepare clocks' level-0 nets run round the keep-out; run 030: -37.8 ps, run 033: -12.9 ps | 034 (f9e4a0e, e3ddfa9), signoff slack |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -408.2 ps with extracted wires after the threshold-voltage ECO (2,081 endpoints, TNS -193.7 ns), -39.6 ps at TT; -437.5 ps on the routed database before the ECO, -317.0 ps on the repaired global routes, -485.4 ps on the first global routes and -30.6 ps placed; run 034: -408.0 ps (TNS -190.8 ns), run 030: -377.5 ps (TNS -282.1 ns) | 035 (f9e4a0e, 4d39e2a), signoff slack |
+| hold at FF | WNS >= 0 | -53.8 ps at FF (267 endpoints, worst a dispatch register into the allocation registers), -50.8 ps at SS and -48.8 ps at TT with extracted wires, after the ECO; -51.7 ps on the repaired global routes, where the root and prepare clocks' level-0 nets run round the keep-out; run 034: -54.2 ps, run 030: -37.8 ps | 035 (f9e4a0e, 4d39e2a), signoff slack |
 | full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of f9e4a0e (signoff bench) |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on the synthesized netlist of runs 032 to 034 | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 034) |
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of f9e4a0e (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 7.9% in the final database (9,578 of 121,787, of them 1,262 and 60 from the ECO), 7.3% placed | 034 (f9e4a0e, e3ddfa9), `scripts/cell_mix.tcl` |
+| SLVT share of instances | 25% at most | 7.9% in the final database (9,586 of 121,787, of them 1,262 and 68 from the ECO), 7.3% placed | 035 (f9e4a0e, 4d39e2a), `scripts/cell_mix.tcl` |
 | flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 034 (f9e4a0e, e3ddfa9), `scripts/clock_gated_flops.py` |
 | port registers near the mean clock arrival | within 5% of the period (signoff) | -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree, 889 port registers, none outside 30 ps (run 033's tree, which run 034 reuses); on run 034's final database signoff's port-register skew passes and its clock slew fails (above) | 033 and 034 (f9e4a0e, cfbad7a and e3ddfa9), `flow/cts.tcl` report, signoff clocks |
 | clock skew across the loop's registers | 20 ps (timing budget) | 47.3 ps at SS and 43.9 ps at FF over 2,084 registers in the final database on its extracted wires (73.7 ps before the ECO's trim), 45.5 ps at SS on the placement estimate that earlier runs used (run 030: 22.7 ps, run 033: 28.2 ps; run 033 on extracted wires: 42.6 ps), a listed miss | 034 (f9e4a0e, e3ddfa9), `scripts/clock_skew.tcl` |
@@ -73,8 +82,8 @@ is 34,740 um2 at the specification's 46% starting utilization, over the
 | idle and quarter-rate power | 15% and 45% of full load | idle 12.5%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.7%, 45.4% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 034 (f9e4a0e, e3ddfa9), `make power-ratios` |
 | no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 034 (f9e4a0e, e3ddfa9), `make four-state` |
 | static IR drop | 2.4% at full load | 1.34% on VDD and 1.48% on VSS (signoff ir passes), with the feed points of the current die's bumps | 034 (f9e4a0e, e3ddfa9), signoff ir |
-| routing, DRC, LVS | clean | 43 router violations after sixteen optimization passes (112 after ten; repaired global routes: 130 overflow after thirty iterations), signoff routing 3 of 12 items, signoff drc passes (sampled windows), LVS 1 short between signal nets; run 030: 143, none judged and 14 | 034 (f9e4a0e, e3ddfa9) |
-
+| routing, DRC, LVS | clean | 43 router violations after sixteen optimization passes (152 after ten; none on V6), signoff routing 40 violations in 15 of 18 items, signoff drc fails on its default draw of 72 of the 360 windows (M4.S.2 twice and V4.S.1-2-3 once at (105.35, 67.88) um, where the router left a V4 cut-spacing marker between two compare tags of group 1 at the keep-out's east edge) and passes on seed 3's draw, which holds run 034's V6 pair; LVS 1 short between signal nets on M2 at (105.3, 69.2) um; run 034: 43, drc passed on its draw, 1 short | 035 (f9e4a0e, 4d39e2a), route_drc.rpt, signoff routing, drc and lvs |
+| kit spacing that the deck misses: gaps at short edges on M1 to M3 (S.2 to S.5) and V6 at 45 nm | none | 3 M3.S.2 gaps of 21 nm against 25 nm at (86.141, 55.926) and (129.340, 47.709) um, M3 tips against VDD that the router's last pass left, a listed miss; no M2 gap and no V6 gap under 45 nm on the whole die; 28,214 M1 gaps with the vias onto cell pins, in the rules that signoff counts as a stock block's, not judged | 035 (f9e4a0e, 4d39e2a), `make short-gaps` |
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
@@ -149,6 +158,15 @@ Known weaknesses:
   signoff/ files.
 - The timing models leave out the block's derates, so they are up to 51 ps
   optimistic at SS against the block's own timing (doc/integration.rst).
+- signoff's ASAP7 drc reads 72 of the die's 360 windows, and its deck
+  drops the M1 to M3 spacing markers at edges of mixed length classes.
+  `make short-gaps` measures those gaps and V6 spacing on the whole die,
+  and the router's own report covers the LEF's rules there, but every
+  other rule of the deck is read only in the sampled windows.
+- The router works to the kit's V6 and M2/M3 tip-to-side spacing
+  (`flow/kit_rules.tcl`), but the vias it lands on cell pins still leave
+  M1 gaps under the kit's S.2, S.4 and S.5 (28,214 in run 035), which
+  signoff counts as a stock block's and the own check only reports.
 
 **RTL freeze** of the revised design is declared at commit 9ca681c. A later
 change to `rtl/` needs a reason from a report, a review or a failing test,
