@@ -1,9 +1,9 @@
 # Kit spacing rules that the technology LEF leaves looser
-# The LEF lets V6 cuts stand 34 nm apart and a tip of 25 nm or less come
+# The LEF lets V6 cuts stand 34 nm apart and a tip narrower than 25 nm come
 # within 18 nm of a wire on M2 and M3, where the kit's rule table wants
 # 45 nm between V6 cuts and 25 nm from any edge of 36 nm or less to a
 # longer one. The router works to the kit's figures, and the database is
-# written with the LEF's again, which sign-off's router check reads.
+# written with the LEF's values again.
 
 proc tighten_kit_rules {} {
   set tech [ord::get_db_tech]
