@@ -26,6 +26,11 @@ in two places:
      - 25 nm
      - 18 nm, and only for tips under 25 nm with a parallel edge beside them
 
+Run 034's router had also left one V6 cut-spacing marker under the LEF's
+own 34 nm, on ``net28108`` at the keep-out's east edge, which is probably
+the pair that was found; its GDS was not kept, so that was not checked.
+Either way, pairs between 34 and 45 nm were legal to the router.
+
 The flow's KLayout deck, which sign-off runs, measures M1 to M3 spacing
 by edge length but drops every marker that touches an edge of another
 length class. On a small layout with one break of each rule (``make
