@@ -22,7 +22,7 @@ in two places:
    * - V6 cut to cut (V6.S.1 to V6.S.3)
      - 45 nm
      - 34 nm (spacing table default)
-   * - tip of 36 nm or less to a longer edge on M1 to M3 (S.2)
+   * - tip of 36 nm or less to a longer edge on M2 and M3 (S.2)
      - 25 nm
      - 18 nm, and only for tips under 25 nm with a parallel edge beside them
 

@@ -16,11 +16,12 @@ the last routed database, built from a clean checkout and recorded in
 `runs/035_signoff.txt`. `signoff run --record` on that build ended
 SIGNOFF FAIL: drc failed on its sampled windows at one marker that the
 detailed router left, and routing, lvs, slack, clocks, electrical and
-goals are open, each listed in `signoff/pending` (drc now too). Its router works to the kit's V6 and M2/M3 tip-to-side
-spacing, and `make short-gaps` finds no V6 gap on the whole die, but 3
-M3 tip-to-side gaps and signoff's drc markers at one router violation
-are listed misses, and the views and own checks other than the gap check
-and the cell mix were not run on it. Release 1.0 (tag `v1.0` on ab4c965)
+goals are open, each listed in `signoff/pending` (drc now too). Its
+router works to the kit's V6 and M2/M3 tip-to-side spacing, and `make
+short-gaps` finds no V6 gap on the whole die, but 3 M3 tip-to-side gaps
+and signoff's drc markers at one router violation are listed misses, and
+the views and own checks other than the gap check and the cell mix were
+not run on it. Release 1.0 (tag `v1.0` on ab4c965)
 is run 030, on an older RTL (see Release 1.0), and it is not signed off
 either.
 
@@ -84,6 +85,7 @@ is 34,740 um2 at the specification's 46% starting utilization, over the
 | static IR drop | 2.4% at full load | 1.34% on VDD and 1.48% on VSS (signoff ir passes), with the feed points of the current die's bumps | 034 (f9e4a0e, e3ddfa9), signoff ir |
 | routing, DRC, LVS | clean | 43 router violations after sixteen optimization passes (152 after ten; none on V6), signoff routing 40 violations in 15 of 18 items, signoff drc fails on its default draw of 72 of the 360 windows (M4.S.2 twice and V4.S.1-2-3 once at (105.35, 67.88) um, where the router left a V4 cut-spacing marker between two compare tags of group 1 at the keep-out's east edge) and passes on seed 3's draw, which holds run 034's V6 pair; LVS 1 short between signal nets on M2 at (105.3, 69.2) um; run 034: 43, drc passed on its draw, 1 short | 035 (f9e4a0e, 4d39e2a), route_drc.rpt, signoff routing, drc and lvs |
 | kit spacing that the deck misses: gaps at short edges on M1 to M3 (S.2 to S.5) and V6 at 45 nm | none | 3 M3.S.2 gaps of 21 nm against 25 nm at (86.141, 55.926) and (129.340, 47.709) um, M3 tips against VDD that the router's last pass left, a listed miss; no M2 gap and no V6 gap under 45 nm on the whole die; 28,214 M1 gaps with the vias onto cell pins, in the rules that signoff counts as a stock block's, not judged | 035 (f9e4a0e, 4d39e2a), `make short-gaps` |
+
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
 testbench with its cycle-accurate reference model, and signoff's lock,
