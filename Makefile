@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/sims.mk
 
 # landing checks
-ci: bench flow-ci early check-gating protocol-cases short-gaps-cases
+ci: bench flow-ci early check-gating protocol-cases short-gaps-cases route-fix-case
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage

@@ -9,11 +9,11 @@ MODES := func shift mbist
 PIN_ORDER := $(foreach edge,north south east west,$(FLOW_BUILD)/pins_$(edge).txt)
 
 .PHONY: stitch cts route eco final views backend-clean
-.PHONY: pin-order abstract-check short-gaps short-gaps-cases
+.PHONY: pin-order abstract-check short-gaps short-gaps-cases route-fix-case
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
-route: $(FLOW_BUILD)/routed.odb
+route: $(FLOW_BUILD)/route_fixed.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 views: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef \
@@ -41,13 +41,31 @@ $(FLOW_BUILD)/global_repaired.odb: $(FLOW_BUILD)/global_route.odb flow/route_rep
 # at its own, whatever THREADS the other stages take.
 ROUTE_THREADS := 14
 # Last detailed-routing iteration (the router's own default is 64)
-# Sixteen passes: the last violations, at the keep-out's corners, still fall
-# after the tenth, and a late pass takes three to ten minutes.
-ROUTE_ITERATIONS ?= 16
+# The router stops on its own once no violation is left. The cap ends a run
+# whose last few violations no longer fall, since a late pass takes three to
+# ten minutes.
+ROUTE_ITERATIONS ?= 24
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl flow/kit_rules.tcl $(FLOW_SETUP)
 	THREADS=$(ROUTE_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(FLOW_LOGS)/detail_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/detail_route.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/route.txt
+
+# Reroute of the nets in the detailed router's last markers, on the routed
+# database, at its own fixed thread count
+FIX_THREADS := 8
+FIX_ITERATIONS ?= 8
+$(FLOW_BUILD)/route_fixed.odb: $(FLOW_BUILD)/routed.odb flow/route_fix.tcl flow/kit_rules.tcl $(FLOW_SETUP)
+	rm -f $@; pins=""; \
+	for attempt in 1 2 3 4 5; do \
+	  FIX_PINS="$$pins" THREADS=$(FIX_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTE_ITERATIONS=$(FIX_ITERATIONS) \
+	    FIX_IN=$< FIX_DRC=$(FLOW_BUILD)/reports/route_drc.rpt FIX_OUT=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(FIX_THREADS) flow/route_fix.tcl > $(FLOW_LOGS)/route_fix.log 2>&1 && break; \
+	  blocked=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(FLOW_LOGS)/route_fix.log); \
+	  if [ -z "$$blocked" ]; then tail -20 $(FLOW_LOGS)/route_fix.log; exit 1; fi; \
+	  echo "route_fix attempt $$attempt: no access point on $$blocked"; pins="$$pins $$blocked"; \
+	done; \
+	test -f $@ || { echo "route_fix: pins still without access after five attempts"; exit 1; }
+	@cat $(FLOW_BUILD)/reports/route_fix.txt
 
 # Post-route ECO, on its own fixed thread count for the same reason. The repair
 # and the detailed route are sessions of their own, so that the router runs
@@ -77,7 +95,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl flow/kit_rule
 	ECO_STEP=route $(call ECO_RUN,$(ECO_ROUTE_THREADS)) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 else
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route_fixed.odb flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
 	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=extract $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt_extract.log; exit 1)
 	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=swap $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
@@ -170,7 +188,34 @@ short-gaps-cases:
 	done
 	@echo "PASS short-gaps finds each broken rule once and passes the twins"
 
+# The reroute on a small block whose routing has a short between two nets
+# The router's check must find the short on the broken block and nothing on
+# the rerouted one. The case runs at two threads so that it repeats.
+FIX_CASE := $(FLOW_BUILD)/route_fix_case
+FIX_CASE_RUN := BUILD_DIR=$(FIX_CASE) THREADS=2 CORNERS=SS $(OPENROAD) -no_init -no_splash -exit -threads 2
+route-fix-case: $(FLOW_BUILD)/lib/.prepared
+	rm -rf $(FIX_CASE)
+	mkdir -p $(FIX_CASE)/reports
+	ln -s $(CURDIR)/$(FLOW_BUILD)/lib $(FIX_CASE)/lib
+	CASE_STEP=build $(FIX_CASE_RUN) scripts/route_fix_case.tcl > $(FIX_CASE)/build.log 2>&1 || \
+	  { tail -20 $(FIX_CASE)/build.log; echo "FAIL route-fix case could not be built"; exit 1; }
+	if CASE_STEP=check CHECK_ODB=$(FIX_CASE)/broken.odb CHECK_DRC=$(FIX_CASE)/broken_drc.rpt \
+	  $(FIX_CASE_RUN) scripts/route_fix_case.tcl > $(FIX_CASE)/check_broken.log 2>&1; then \
+	  echo "FAIL route-fix case: the router's check passed the broken block"; exit 1; fi
+	grep -q "^FAIL broken.odb: [1-9][0-9]* router markers" $(FIX_CASE)/check_broken.log || \
+	  { tail -20 $(FIX_CASE)/check_broken.log; echo "FAIL route-fix case: no markers read on the broken block"; exit 1; }
+	@grep -E "^(FAIL|  .*net:)" $(FIX_CASE)/check_broken.log
+	ROUTE_ITERATIONS=$(FIX_ITERATIONS) FIX_IN=$(FIX_CASE)/broken.odb FIX_DRC=$(FIX_CASE)/broken_drc.rpt FIX_OUT=$(FIX_CASE)/fixed.odb \
+	  $(FIX_CASE_RUN) flow/route_fix.tcl > $(FIX_CASE)/route_fix.log 2>&1 || \
+	  { tail -20 $(FIX_CASE)/route_fix.log; echo "FAIL route-fix stopped on the case"; exit 1; }
+	@cat $(FIX_CASE)/reports/route_fix.txt
+	CASE_STEP=check CHECK_ODB=$(FIX_CASE)/fixed.odb CHECK_DRC=$(FIX_CASE)/fixed_drc.rpt \
+	  $(FIX_CASE_RUN) scripts/route_fix_case.tcl > $(FIX_CASE)/check_fixed.log 2>&1 || \
+	  { grep -E "^(FAIL|  .*net:|Error)" $(FIX_CASE)/check_fixed.log; echo "FAIL route-fix left markers or open nets on the case"; exit 1; }
+	@grep "^PASS" $(FIX_CASE)/check_fixed.log
+	@echo "PASS route-fix reroutes the shorted nets of the case and leaves no marker"
+
 backend-clean:
 	rm -rf $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/chains.txt $(FLOW_BUILD)/cts.odb \
-	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/global_repaired.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/eco_repaired.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
+	  $(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/global_repaired.odb $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/route_fixed.odb $(FLOW_BUILD)/eco_repaired.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_*.spef $(FLOW_BUILD)/final.* \
 	  $(FLOW_BUILD)/$(DESIGN)*.lib $(FLOW_BUILD)/$(DESIGN).lef $(FLOW_BUILD)/klayout.lyt $(FLOW_BUILD)/sdc
