@@ -13,7 +13,7 @@ PIN_ORDER := $(foreach edge,north south east west,$(FLOW_BUILD)/pins_$(edge).txt
 
 stitch: $(FLOW_BUILD)/stitched.odb
 cts: $(FLOW_BUILD)/cts.odb
-route: $(FLOW_BUILD)/route_fixed.odb
+route: $(ECO_INPUT)
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 views: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/$(DESIGN).lef \
@@ -52,6 +52,16 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl flow/
 
 # Reroute of the nets in the detailed router's last markers, on the routed
 # database, at its own fixed thread count
+# On this layout the router's incremental mode stops on one pin after
+# another without an access point (DRT-1231), so the stage is left out of
+# the default build (ROUTE_FIX=1 runs it) and the ECO reads the router's
+# own database.
+ROUTE_FIX ?= 0
+ifeq ($(ROUTE_FIX),1)
+ECO_INPUT := $(FLOW_BUILD)/route_fixed.odb
+else
+ECO_INPUT := $(FLOW_BUILD)/routed.odb
+endif
 FIX_THREADS := 8
 FIX_ITERATIONS ?= 8
 $(FLOW_BUILD)/route_fixed.odb: $(FLOW_BUILD)/routed.odb flow/route_fix.tcl flow/kit_rules.tcl $(FLOW_SETUP)
@@ -95,9 +105,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repaired.odb flow/eco.tcl flow/kit_rule
 	ECO_STEP=route $(call ECO_RUN,$(ECO_ROUTE_THREADS)) > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 else
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route_fixed.odb flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
-	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=extract $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt_extract.log; exit 1)
-	CORNERS="$(BACKEND_CORNERS)" ECO_STEP=swap $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
+$(FLOW_BUILD)/eco.odb: $(ECO_INPUT) flow/eco_vt.tcl scripts/clock_skew.tcl $(FLOW_SETUP)
+	ECO_IN=$(ECO_INPUT) CORNERS="$(BACKEND_CORNERS)" ECO_STEP=extract $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt_extract.log; exit 1)
+	ECO_IN=$(ECO_INPUT) CORNERS="$(BACKEND_CORNERS)" ECO_STEP=swap $(OPENROAD_RUN) flow/eco_vt.tcl > $(FLOW_LOGS)/eco_vt.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_vt.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/eco.txt
 endif
 

@@ -7,7 +7,7 @@
 # database: extract_parasitics rewrites the routed wires in memory, and a
 # database written after it streams to a GDS with wires and vias missing.
 set step $::env(ECO_STEP)
-read_db $::env(BUILD_DIR)/route_fixed.odb
+read_db $::env(ECO_IN)
 source flow/setup.tcl
 set block [ord::get_db_block]
 

@@ -371,6 +371,16 @@ them.
      - 43 (router, 152 after ten passes, none on V6); 1 LVS short; signoff drc fails on its draw (M4.S.2, V4.S.1-2-3 at one router marker); 3 M3.S.2 gaps whole-die, no V6 gap
      - 114,012 placed, 121,787 final
      - 13,121.0 synthesized
+   * - 036
+     - f9e4a0e (flow of 5382381), no RTL change; routes that cross the keep-out framed round it, its edge columns closed to horizontal wires in the repair stage's global routes, up to 24 detailed-routing passes
+     - run 035's clock tree and first global routes; repair and second global route, detailed routing, ECO, final database, GDS, views; ``signoff run --record``, drc seed 3 and every own check; the reroute of the markers tried and left out
+     - -342.8 (repaired), -436.5 (extracted, routed), -341.6 (extracted after the ECO, SS), -8.0 (TT)
+     - -196.6 (repaired), -360.7 (extracted, routed), -223 (after the ECO, SS)
+     - -22.5 at FF (repaired), -21.6 (extracted, routed), -21.9 at FF (after the ECO)
+     - 143 after repair (thirty iterations)
+     - 18 (router, 31 after sixteen passes); 2 LVS shorts; signoff drc passes on its draw and seed 3; no short gap whole-die
+     - 114,012 placed, 121,787 final
+     - 13,121.0 synthesized
 
 Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``004_place_40c.rst``,
@@ -381,5 +391,5 @@ Records: ``001_synth_48.rst``, ``002_place_40a.rst``, ``003_place_40b.rst``,
 ``017_route_40m.rst`` (runs 017 and 018), ``019_route_40n.rst``,
 ``020_route_40o.rst`` (runs 020 and 021), ``022_place_40p.rst`` (runs 022 to 024),
 ``025_table_region.rst``, ``026_alloc2.rst``, ``027_table_north.rst``,
-``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``, ``034_route_detours.rst``, ``035_kit_spacing.rst``.
+``028_group_copies.rst`` (runs 028 and 028b), ``029_spread.rst``, ``030_release.rst``, ``031_ring_fixes.rst``, ``032_fetch_request.rst``, ``033_clock_routes.rst``, ``034_route_detours.rst``, ``035_kit_spacing.rst``, ``036_keepout_frame.rst``.
 Pictures are in ``images/``.
