@@ -1,7 +1,9 @@
 Run 036: routes framed round the keep-out, its edge columns closed to horizontal wires
 ===================================================================================
 
-Run 036 lays out the RTL of f9e4a0e again, on the flow of 5382381. Run
+Run 036 lays out the RTL of f9e4a0e again, on the flow of 0c01e18 (the
+flow changes of ae33eb4 and 5382381, and the ECO reading the router's own
+database). Run
 035's layout broke the kit's spacing at markers that the detailed router
 left, and it had lost run 030's clock slew, hold, setup and loop skew. Both
 came back to the keep-out.
@@ -44,7 +46,7 @@ Changes
 * **Reroute of the router's markers** (5382381). ``flow/route_fix.tcl``
   destroys the wires of the nets in the router's markers, clears every
   other net's guides and runs the router again. It was tried on this
-  layout and is left out of the default build (below).
+  layout and is left out of the default build (0c01e18, below).
 * **Iteration cap** (5382381). The detailed router may run 24 passes
   (it stops on its own at zero violations). It used all of them.
 

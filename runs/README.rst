@@ -372,7 +372,7 @@ them.
      - 114,012 placed, 121,787 final
      - 13,121.0 synthesized
    * - 036
-     - f9e4a0e (flow of 5382381), no RTL change; routes that cross the keep-out framed round it, its edge columns closed to horizontal wires in the repair stage's global routes, up to 24 detailed-routing passes
+     - f9e4a0e (flow of 0c01e18), no RTL change; routes that cross the keep-out framed round it, its edge columns closed to horizontal wires in the repair stage's global routes, up to 24 detailed-routing passes
      - run 035's clock tree and first global routes; repair and second global route, detailed routing, ECO, final database, GDS, views; ``signoff run --record``, drc seed 3 and every own check; the reroute of the markers tried and left out
      - -342.8 (repaired), -436.5 (extracted, routed), -341.6 (extracted after the ECO, SS), -8.0 (TT)
      - -196.6 (repaired), -360.7 (extracted, routed), -223 (after the ECO, SS)

@@ -10,7 +10,7 @@ placed standard cells and eight 64 x 64 payload macros.
 
 ![placed layout](runs/images/place_032.png)
 
-**Status: not signed off.** Run 036 (RTL of f9e4a0e, flow of 5382381) is
+**Status: not signed off.** Run 036 (RTL of f9e4a0e, flow of 0c01e18) is
 the last routed database, recorded in `runs/036_keepout_frame.rst` with
 sign-off excerpts in `runs/036_signoff.txt`. `signoff run --record` on
 that build ended SIGNOFF FAIL, with drc and clocks failing only on their
@@ -61,26 +61,26 @@ over the 33,000 um2 limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -341.6 ps with extracted wires after the threshold-voltage ECO (2,394 endpoints, TNS -223 ns), -8.0 ps at TT; -436.5 ps on the routed database before the ECO, -342.8 ps on the repaired global routes, -485.4 ps on the first global routes and -30.6 ps placed; run 035: -408.2 ps (TNS -193.7 ns), run 030: -377.5 ps (TNS -282.1 ns) | 036 (f9e4a0e, 5382381), signoff slack |
-| hold at FF | WNS >= 0 | -21.9 ps at FF (24 endpoints, worst a BIST address into a payload macro's read address), -8.7 ps at SS and -7.9 ps at TT with extracted wires, after the ECO; -22.5 ps on the repaired global routes; run 035: -53.8 ps, run 030: -37.8 ps | 036 (f9e4a0e, 5382381), signoff slack |
+| core clock, setup at SS with 5% OCV | WNS >= 0; placement within -59 ps | -341.6 ps with extracted wires after the threshold-voltage ECO (2,394 endpoints, TNS -223 ns), -8.0 ps at TT; -436.5 ps on the routed database before the ECO, -342.8 ps on the repaired global routes, -485.4 ps on the first global routes and -30.6 ps placed; run 035: -408.2 ps (TNS -193.7 ns), run 030: -377.5 ps (TNS -282.1 ns) | 036 (f9e4a0e, 0c01e18), signoff slack |
+| hold at FF | WNS >= 0 | -21.9 ps at FF (24 endpoints, worst a BIST address into a payload macro's read address), -8.7 ps at SS and -7.9 ps at TT with extracted wires, after the ECO; -22.5 ps on the repaired global routes; run 035: -53.8 ps, run 030: -37.8 ps | 036 (f9e4a0e, 0c01e18), signoff slack |
 | full-load issue rate | 2.0 issues a cycle | 1.994 (17 stall cycles in 3,448), a listed miss: the queue is full behind unpipelined micro-ops that hold their port for up to 12 cycles, and the prepare cycle holds two more credits in flight | every bench run on the RTL of f9e4a0e (signoff bench) |
 | dependent single-cycle micro-op | next cycle after its producer | met in every run, on the RTL and on the synthesized netlist of runs 032 to 036 | bench `chains` on the RTL of f9e4a0e, signoff gatesim (run 036) |
 | latency with ready sources | 6 cycles at most | 6 cycles | every bench run on the RTL of f9e4a0e (model comparison and the exact-cycle checks) |
-| SLVT share of instances | 25% at most | 7.8% in the final database (9,553 of 121,787, of them 1,262 and 35 from the ECO), 7.3% placed | 036 (f9e4a0e, 5382381), `scripts/cell_mix.tcl` |
-| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 036 (f9e4a0e, 5382381), `scripts/clock_gated_flops.py` |
-| port registers near the mean clock arrival | within 5% of the period (signoff) | 28.7 ps at most from the mean in the final database, and clock slew 53.1 ps at most at TT (signoff clocks passes every item); -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree (run 033's tree, which runs 034 to 036 reuse) | 036 (f9e4a0e, 5382381), signoff clocks, `flow/cts.tcl` report |
-| clock skew across the loop's registers | 20 ps (timing budget) | 17.6 ps at SS and 18.2 ps at FF over the loop's registers in the final database on its extracted wires (36.9 ps before the ECO's trim); run 035: 46.0 ps at SS in the ECO's report, run 030: 22.7 ps on the placement estimate | 036 (f9e4a0e, 5382381), `scripts/clock_skew.tcl` |
+| SLVT share of instances | 25% at most | 7.8% in the final database (9,553 of 121,787, of them 1,262 and 35 from the ECO), 7.3% placed | 036 (f9e4a0e, 0c01e18), `scripts/cell_mix.tcl` |
+| flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 036 (f9e4a0e, 0c01e18), `scripts/clock_gated_flops.py` |
+| port registers near the mean clock arrival | within 5% of the period (signoff) | 28.7 ps at most from the mean in the final database, and clock slew 53.1 ps at most at TT (signoff clocks passes every item); -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree (run 033's tree, which runs 034 to 036 reuse) | 036 (f9e4a0e, 0c01e18), signoff clocks, `flow/cts.tcl` report |
+| clock skew across the loop's registers | 20 ps (timing budget) | 17.6 ps at SS and 18.2 ps at FF over the loop's registers in the final database on its extracted wires (36.9 ps before the ECO's trim); run 035: 46.0 ps at SS in the ECO's report, run 030: 22.7 ps on the placement estimate | 036 (f9e4a0e, 0c01e18), `scripts/clock_skew.tcl` |
 | die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 034 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
 | utilization at the floorplan | 46% | 45.96% | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
 | die aspect | 1.6:1 | 1.599:1 | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 14 shorts and 2 spacing markers of signal nets with the blockage, where five nets climb to M7 inside its west edge column, a listed miss | 036 (f9e4a0e, 5382381), `scripts/check_floorplan.tcl`, route_drc.rpt |
-| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 121,787 in the final database, over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; run 030: 119,468 final | 036 (f9e4a0e, 5382381), signoff size, `scripts/cell_mix.tcl` |
-| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 036 (f9e4a0e, 5382381), `make scan-shift` |
-| idle and quarter-rate power | 15% and 45% of full load | idle 12.5%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 036 (f9e4a0e, 5382381), `make power-ratios` |
-| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 036 (f9e4a0e, 5382381), `make four-state` |
-| static IR drop | 2.4% at full load | 1.48% at most (signoff ir passes), with the feed points of the current die's bumps | 036 (f9e4a0e, 5382381), signoff ir |
-| routing, DRC, LVS | clean | 18 router violations after twenty-four optimization passes (31 after sixteen), all at the keep-out's west edge column and south-east corner, which signoff routing also finds; signoff drc passes on its default draw of 72 of the 360 windows and on seed 3's draw; LVS 2 shorts between nets at the keep-out's south-east corner, _18232_ to group 1 entry 7's field-clock net on M2 and _18229_ to net27314 on M3; run 035: 43 violations, drc failed on its draw, 1 short | 036 (f9e4a0e, 5382381), route_drc.rpt, signoff routing, drc and lvs |
-| kit spacing that the deck misses: gaps at short edges on M1 to M3 (S.2 to S.5) and V6 at 45 nm | none | no M2 or M3 gap and no V6 gap under 45 nm on the whole die; 28,095 M1 gaps with the vias onto cell pins, in the rules that signoff counts as a stock block's, not judged; run 035: 3 M3.S.2 gaps | 036 (f9e4a0e, 5382381), `make short-gaps` |
+| keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 14 shorts and 2 spacing markers of signal nets with the blockage, where five nets climb to M7 inside its west edge column, a listed miss | 036 (f9e4a0e, 0c01e18), `scripts/check_floorplan.tcl`, route_drc.rpt |
+| instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 121,787 in the final database, over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; run 030: 119,468 final | 036 (f9e4a0e, 0c01e18), signoff size, `scripts/cell_mix.tcl` |
+| scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 036 (f9e4a0e, 0c01e18), `make scan-shift` |
+| idle and quarter-rate power | 15% and 45% of full load | idle 12.5%, `quarter_mix` 49.4% (the fixed-rate `quarter` 51.0%) at SS, and 5.7%, 45.5% (47.2%) at TT, on the final netlist with its extracted SPEF; quarter_mix is a listed miss | 036 (f9e4a0e, 0c01e18), `make power-ratios` |
+| no unknown control output after reset | four-state simulation | passes on the final netlist (no unknown control output from cycle 2 to 60 after reset release) | 036 (f9e4a0e, 0c01e18), `make four-state` |
+| static IR drop | 2.4% at full load | 1.48% at most (signoff ir passes), with the feed points of the current die's bumps | 036 (f9e4a0e, 0c01e18), signoff ir |
+| routing, DRC, LVS | clean | 18 router violations after twenty-four optimization passes (31 after sixteen), all at the keep-out's west edge column and south-east corner, which signoff routing also finds; signoff drc passes on its default draw of 72 of the 360 windows and on seed 3's draw; LVS 2 shorts between nets at the keep-out's south-east corner, _18232_ to group 1 entry 7's field-clock net on M2 and _18229_ to net27314 on M3; run 035: 43 violations, drc failed on its draw, 1 short | 036 (f9e4a0e, 0c01e18), route_drc.rpt, signoff routing, drc and lvs |
+| kit spacing that the deck misses: gaps at short edges on M1 to M3 (S.2 to S.5) and V6 at 45 nm | none | no M2 or M3 gap and no V6 gap under 45 nm on the whole die; 28,095 M1 gaps with the vias onto cell pins, in the rules that signoff counts as a stock block's, not judged; run 035: 3 M3.S.2 gaps | 036 (f9e4a0e, 0c01e18), `make short-gaps` |
 
 What is closed: the specification and integration notes (doc/), both
 protocol models (`make model`), the RTL at full size, the twelve-run
