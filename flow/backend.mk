@@ -214,7 +214,7 @@ route-fix-case: $(FLOW_BUILD)/lib/.prepared
 	  echo "FAIL route-fix case: the router's check passed the broken block"; exit 1; fi
 	grep -q "^FAIL broken.odb: [1-9][0-9]* router markers" $(FIX_CASE)/check_broken.log || \
 	  { tail -20 $(FIX_CASE)/check_broken.log; echo "FAIL route-fix case: no markers read on the broken block"; exit 1; }
-	@grep -E "^(FAIL|  .*net:)" $(FIX_CASE)/check_broken.log
+	@grep -E "^(FAIL|  .*net:)" $(FIX_CASE)/check_broken.log | sed 's/^/expected on the broken block: /'
 	ROUTE_ITERATIONS=$(FIX_ITERATIONS) FIX_IN=$(FIX_CASE)/broken.odb FIX_DRC=$(FIX_CASE)/broken_drc.rpt FIX_OUT=$(FIX_CASE)/fixed.odb \
 	  $(FIX_CASE_RUN) flow/route_fix.tcl > $(FIX_CASE)/route_fix.log 2>&1 || \
 	  { tail -20 $(FIX_CASE)/route_fix.log; echo "FAIL route-fix stopped on the case"; exit 1; }

@@ -13,10 +13,10 @@ placed standard cells and eight 64 x 64 payload macros.
 **Status: not signed off.** Run 036 (RTL of f9e4a0e, flow of 0c01e18) is
 the last routed database, recorded in `runs/036_keepout_frame.rst` with
 sign-off excerpts in `runs/036_signoff.txt`. `signoff run --record` on
-that build ended SIGNOFF FAIL, with drc and clocks failing only on their
-pending rows, which nothing under them failed any more and which were
-removed after the run, and routing, lvs, slack, electrical and goals open,
-each listed in `signoff/pending`. signoff drc passes on its default draw
+that build ended SIGNOFF FAIL. drc and clocks failed only because their
+pending rows had gone stale (nothing under them failed), and those rows
+were removed after the run. routing, lvs, slack, electrical and goals are
+open, each listed in `signoff/pending`. signoff drc passes on its default draw
 and on `--seed 3`, `make short-gaps` passes on the whole die, and the
 views and every own check ran on this database. The detailed router left
 18 markers at the keep-out's edges, two of them shorts between nets that
