@@ -109,7 +109,12 @@ Adding that pin's net and running again found another pin each time
 (``...g_entry\[7\].u_entry.producer_q\[34\]_reg/D``, then
 ``...g_entry\[9\].u_entry.age_row\[11\]_reg/SE``), about ten minutes an
 attempt, and the third attempt was stopped to keep the session's time for
-sign-off. In the router's source the error comes from a pin none of whose
+sign-off. After sign-off one more attempt ran on run 036's routed database
+with those three pins' nets added: its first pass got to 90% and stopped
+on two more scan-enable pins (``...g_group\[2\]...mask\[21\]_reg/SE`` and
+``...g_group\[3\]...pred_tag\[3\]_reg/SE``). Four of the five pins are
+scan flops' SE pins, so rerouting the scan-enable leaf nets with the
+markers' nets is the next thing to try. In the router's source the error comes from a pin none of whose
 access points lies inside the worker's box; why the standing nets' pins
 meet it here was not found. The stage is
 therefore left out of the default build (``ROUTE_FIX=1`` runs it), and the

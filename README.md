@@ -115,7 +115,8 @@ climb to M7 inside the west column, which the keep-out covers to 93%: the
 global router should get no M7 capacity there either in the keep-out's
 rows, so that those vias land outside it. The reroute of the markers'
 nets (`ROUTE_FIX=1`) needs the router to find access points for standing
-nets' pins, or the standing nets held as fixed wiring. The worst setup
+nets' pins, mostly scan-enable pins so far, or the standing nets held as
+fixed wiring. The worst setup
 paths cross the die from the history to group 1 through repair's wire
 buffers.
 
@@ -174,7 +175,8 @@ Known weaknesses:
 - `flow/route_fix.tcl` reroutes the nets of the router's last markers and
   clears a broken six-cell block (`make route-fix-case`), but on this
   layout the router stops on one standing net's pin after another without
-  an access point (DRT-1231), so the default build leaves it out
+  an access point (DRT-1231), four of the first five of them scan flops'
+  SE pins, so the default build leaves it out
   (`ROUTE_FIX=1` runs it) and the router's markers stay.
 
 **RTL freeze** of the revised design is declared at commit 9ca681c. A later
