@@ -1,13 +1,6 @@
-# Reroute of the nets that the detailed router's last pass left in a
-# marker, on the routed database of cuesta_iq
-# The router's report lists each marker with the nets that it involves. Those
-# nets lose their wires and keep their guides, every other net keeps its
-# wires and loses its guides, and the router runs again on the database. It works to
-# the kit's spacing where the LEF is looser (flow/kit_rules.tcl), as the
-# detailed route does.
+# Reroute of the nets in the detailed router's last markers, to the kit's spacing
 # FIX_IN, FIX_DRC and FIX_OUT name the routed database, its router report
-# and the database to write. The pass writes route_fix.txt and its own
-# router report, route_fix_drc.rpt, among the stage reports.
+# and the database to write.
 read_db $::env(FIX_IN)
 source flow/setup.tcl
 set block [ord::get_db_block]
