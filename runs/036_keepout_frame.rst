@@ -114,7 +114,11 @@ with those three pins' nets added: its first pass got to 90% and stopped
 on two more scan-enable pins (``...g_group\[2\]...mask\[21\]_reg/SE`` and
 ``...g_group\[3\]...pred_tag\[3\]_reg/SE``). Four of the five pins are
 scan flops' SE pins, so rerouting the scan-enable leaf nets with the
-markers' nets is the next thing to try. In the router's source the error comes from a pin none of whose
+markers' nets is the next thing to try. With all five pins' nets added,
+the next attempt finished its first pass (983 violations after it, from
+routing the rerouted nets among the standing wires) and was still in its
+second pass when the session ended, so whether the reroute converges is
+not known. In the router's source the error comes from a pin none of whose
 access points lies inside the worker's box; why the standing nets' pins
 meet it here was not found. The stage is
 therefore left out of the default build (``ROUTE_FIX=1`` runs it), and the
