@@ -8,6 +8,18 @@ VIEW_CORNERS := SS TT FF
 MODES := func shift mbist
 PIN_ORDER := $(foreach edge,north south east west,$(FLOW_BUILD)/pins_$(edge).txt)
 
+# Database that the ECO reads
+# The reroute of the detailed router's last markers (route_fix.tcl) stops
+# on this layout on one pin after another without an access point
+# (DRT-1231), so it is left out of the default build (ROUTE_FIX=1 runs it).
+# Set before the targets below, which expand it when they are read.
+ROUTE_FIX ?= 0
+ifeq ($(ROUTE_FIX),1)
+ECO_INPUT := $(FLOW_BUILD)/route_fixed.odb
+else
+ECO_INPUT := $(FLOW_BUILD)/routed.odb
+endif
+
 .PHONY: stitch cts route eco final views backend-clean
 .PHONY: pin-order abstract-check short-gaps short-gaps-cases route-fix-case
 
@@ -52,16 +64,6 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_repaired.odb flow/route.tcl flow/
 
 # Reroute of the nets in the detailed router's last markers, on the routed
 # database, at its own fixed thread count
-# On this layout the router's incremental mode stops on one pin after
-# another without an access point (DRT-1231), so the stage is left out of
-# the default build (ROUTE_FIX=1 runs it) and the ECO reads the router's
-# own database.
-ROUTE_FIX ?= 0
-ifeq ($(ROUTE_FIX),1)
-ECO_INPUT := $(FLOW_BUILD)/route_fixed.odb
-else
-ECO_INPUT := $(FLOW_BUILD)/routed.odb
-endif
 FIX_THREADS := 8
 FIX_ITERATIONS ?= 8
 $(FLOW_BUILD)/route_fixed.odb: $(FLOW_BUILD)/routed.odb flow/route_fix.tcl flow/kit_rules.tcl $(FLOW_SETUP)
