@@ -70,9 +70,9 @@ over the 33,000 um2 limit.
 | flops behind clock gates | 92% at least | 98.26% (10,570 of 10,757, 232 gates) in the final netlist | 036 (f9e4a0e, 0c01e18), `scripts/clock_gated_flops.py` |
 | port registers near the mean clock arrival | within 5% of the period (signoff) | 28.7 ps at most from the mean in the final database, and clock slew 53.1 ps at most at TT (signoff clocks passes every item); -12.3 to +13.8 ps of the mean at SS and -8.6 to +23.0 ps at FF after the clock tree (run 033's tree, which runs 034 to 036 reuse) | 036 (f9e4a0e, 0c01e18), signoff clocks, `flow/cts.tcl` report |
 | clock skew across the loop's registers | 20 ps (timing budget) | 17.6 ps at SS and 18.2 ps at FF over the loop's registers in the final database on its extracted wires (36.9 ps before the ECO's trim); run 035: 46.0 ps at SS in the ECO's report, run 030: 22.7 ps on the placement estimate | 036 (f9e4a0e, 0c01e18), `scripts/clock_skew.tcl` |
-| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 034 (3999949, f9e4a0e); 028 to 030: 34,653 um2 |
-| utilization at the floorplan | 46% | 45.96% | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
-| die aspect | 1.6:1 | 1.599:1 | 034 (f9e4a0e), `scripts/check_floorplan.tcl` |
+| die area | 33,000 um2 at most | 235.656 x 147.420 um, 34,740 um2, a listed miss: the netlist needs it at 46% | 031 to 036 (3999949, f9e4a0e; run 036 on the flow of 0c01e18), signoff goals; 028 to 030: 34,653 um2 |
+| utilization at the floorplan | 46% | 45.96% | 036 (f9e4a0e, 0c01e18), `scripts/check_floorplan.tcl` |
+| die aspect | 1.6:1 | 1.599:1 | 036 (f9e4a0e, 0c01e18), `scripts/check_floorplan.tcl` |
 | keep-out 22 x 22 um at 40% / 55% of the die | placement and M1 to M6 blocked | a hard placement blockage at (83.26, 70.10) with routing blocked on M1 to M6 and no cell inside; an edge that falls on a row boundary moves 30 nm off it (87c72b7), so that no supply rail is clipped; the router still left 14 shorts and 2 spacing markers of signal nets with the blockage, where five nets climb to M7 inside its west edge column, a listed miss | 036 (f9e4a0e, 0c01e18), `scripts/check_floorplan.tcl`, route_drc.rpt |
 | instances | about 50,000 planned, 100,000 ceiling | 104,508 synthesized, 114,012 placed and 121,787 in the final database, over the 100,000 of the locked limit, whose size check (1.5 times, on the synthesized netlist) passes; run 030: 119,468 final | 036 (f9e4a0e, 0c01e18), signoff size, `scripts/cell_mix.tcl` |
 | scan chains within 10 flops | balanced | 8 chains of 1,343 to 1,344 flops, all shifting through on the final netlist | 036 (f9e4a0e, 0c01e18), `make scan-shift` |
